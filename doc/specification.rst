@@ -1,0 +1,536 @@
+Ragusa-RCA specification
+========================
+
+Ragusa-RCA is the receive credit allocator of a 1.6 Tb/s NIC. It paces the
+senders of up to 3,072 receive flows by granting credit in 64-byte units.
+Feedback events arrive four per cycle, each event raises or lowers its flow's
+credit interval by class rules and, where the flow has no grant pending,
+schedules one grant at the flow's next credit time on a calendar wheel. Grants
+leave four per cycle. The block is one flat level, ``ragusa_rca``, on ASAP7 at
+1.12 GHz (``clk_core``), with a 400 MHz AHB-Lite configuration port on
+``clk_fabric``. Ports and registers are specified in :doc:`interface`.
+
+This document is the plan that the RTL, the reference model and the layout
+follow. Where it gives a cycle, the RTL and the model must agree to that cycle,
+because the bench compares every grant with the model cycle for cycle.
+
+Sizes
+-----
+
+``NUM_LANES`` (N) sizes the block, from 3 to 8. It is 6 in the shipped
+configuration. The figures that follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - N = 6
+   * - flows a lane (L)
+     - ``ceil(3072 / N)``
+     - 512
+   * - local index bits (LB)
+     - ``clog2(L)``
+     - 9
+   * - flow-state banks a lane (B)
+     - ``ceil(L / 128)``
+     - 4
+   * - turn bits (TB)
+     - ``16 - 3 - LB``
+     - 4
+   * - wheel reach (R), cycles
+     - ``(2**TB - 1) * 1024``
+     - 15,360
+   * - macros
+     - ``N * (B + 2)``
+     - 36
+
+A flow's handle ``h`` (12 bits) selects lane ``h mod N`` and local index
+``h div N``. The flow-state bank is ``local div 128`` and the word address
+``local mod 128``. Handles of 3,072 and above are dropped and counted.
+
+Time
+----
+
+``now`` is a 24-bit count of ``clk_core`` cycles. The core is in reset while
+the output of its reset synchronizer is low. We call the first cycle after the
+edge at which that output rises cycle 0. Every register still holds its reset
+value in cycle 0, and ``now`` is 0 in cycle 0 and counts up by one each cycle
+after it, wrapping at 2**24.
+
+A wheel slot lasts four cycles. ``cur = now[23:2]`` is the current slot, a
+22-bit count. A credit time ``T`` belongs to slot ``T[23:2]``. All slot
+arithmetic is modulo 2**22. We write ``a >= b`` for slots when
+``(a - b) mod 2**22 < 2**21``.
+
+Throughout this document "cycle k" is the clock period that follows edge k. A
+register loaded at edge k shows its new value in cycle k.
+
+Data flow
+---------
+
+The receive pipeline runs west to east along the north edge, in pin order:
+feedback ports, occupancy, register block, grant ports. Lanes stand side by
+side below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ingress and distributor
+     - port registers, lane and local index, broadcast to a register above each lane
+   * - occupancy stage
+     - registers ``occ_level`` every cycle beside its pins
+   * - lane queue (N)
+     - up to four writes a cycle in slot order, one read, falls through when empty
+   * - lane (N)
+     - flow-state banks, rate update, credit time, calendar wheel, drain
+   * - grant FIFO (N)
+     - eight entries above each lane, drained by the merge on credits
+   * - merge
+     - round-robin over lanes, up to four grants a cycle, output queue
+   * - register block
+     - control, status, counters, class table, flow inspection
+   * - AHB front end and bridge
+     - AHB-Lite slave on ``clk_fabric``, request and acknowledge handshake to ``clk_core``
+   * - wrappers
+     - SRAMs, clock gates and reset synchronizers
+
+Ingress
+-------
+
+A beat is accepted at edge 0 when ``fb_ready`` is high, and holds the slots
+whose ``fb_valid`` bit is set. The port registers hold it in cycle 0, together
+with the occupancy register, which samples ``occ_level`` at every edge. In
+cycle 0 the distributor decodes each slot's lane and local index and attaches
+``level = occ_level[16c+15 : 16c+4]`` of the event's class c, 12 bits. Invalid
+handles are counted here and go no further. At edge 1 each lane's broadcast
+register takes the events of that lane, and at edge 2 the lane queue appends
+them in slot order. An event written at edge k can be read from the queue in
+cycle k.
+
+Feedback flow control
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane queue holds Q = 24 events. ``fb_ready`` is a register. It is high in
+cycle k+1 when initialization is done in cycle k and every lane queue holds at
+most Q - 16 = 8 events in cycle k. The 16 places cover four beats that can
+still arrive after the queue is counted: the one in the broadcast register, the
+one in the port registers, the one accepted at edge k+1 and the one that this
+``fb_ready`` admits at edge k+2. Pops are not counted, so the rule holds while
+a lane is stalled.
+
+Lane pipeline
+-------------
+
+A lane runs one operation a cycle through six stages. An operation is an
+event, a refresh or an inspection. The cycle numbers are those of an event
+that finds its lane idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - beat in the port registers, lane decode
+   * - 1
+     - distribute
+     - broadcast register above the lane
+   * - 2
+     - read
+     - operation chosen, flow-state read address to its bank
+   * - 3
+     - data
+     - SRAM data, bank select, bypass, grant flag, class parameters
+   * - 4
+     - update
+     - interval loop, occupancy average, drop count
+   * - 5
+     - time
+     - credit-time loop, reach limit
+   * - 6
+     - reserve
+     - flow-state write-back, reservation loop, mask bit set
+   * - 7
+     - insert
+     - wheel entry written
+
+The wheel entry is written at the edge that ends cycle 7, eight clock periods
+after the acceptance edge, which meets the limit of eight cycles.
+
+Flow state
+~~~~~~~~~~
+
+Each flow has one 64-bit word. Initialization writes every word to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - interval, cycles between grants
+   * - 43:20
+     - T, next credit time
+   * - 55:44
+     - occupancy average, in units of 16 of the class level
+   * - 62:56
+     - drop count, saturating at 127
+   * - 63
+     - raised (the spare bit, used by stepping B)
+
+Operation order
+~~~~~~~~~~~~~~~
+
+In each cycle in which the pipeline is not frozen the read stage takes, in
+this order of priority: a pending refresh, a pending inspection, the head of
+the lane queue. An empty cycle passes a bubble.
+
+The pipeline freezes while the reserve stage holds an event that cannot place
+its entry. Stages read through reserve then hold their operations, the queue
+is not read, and the stages before the reserve stage compute nothing new. The
+drain, the queue writes and the grant flags go on.
+
+Every operation's effect is defined as if it were applied at once in its
+update cycle, the last cycle in which it sits in the update stage. The RTL
+meets this with bypasses: an operation in the data stage takes the word of the
+youngest older operation of the same flow still in the update, time or reserve
+stage in place of the SRAM data. Handle comparisons for the bypass are made in
+the data stage and registered, so the interval loop holds only the select.
+
+Grant flags
+~~~~~~~~~~~
+
+A grant issued by the lane's drain in cycle g clears its flow's raised bit at
+the end of cycle g+1. An operation whose update cycle is g+1 or earlier acts as
+if the grant came after it. One whose update cycle is g+2 or later sees the bit
+cleared.
+
+The lane keeps one grant flag for each flow in flip-flops. The lane's grant
+register (loaded at edge g+1) sets the flag at edge g+2 and clears the raised
+bit of every operation of that flow in the update, time and reserve stages in
+cycle g+1. An operation in the data stage reads the flag of its flow, clears
+the raised bit it carries when the flag is set, and clears the flag at the
+edge that ends the data stage, unless a new grant sets it in that cycle. The
+cleared bit reaches the SRAM with that operation's write-back. This needs no
+write port beyond the pipeline's own and never stalls the drain. In stepping A
+every raised bit stays 0, and this path keeps it so.
+
+Event update
+~~~~~~~~~~~~
+
+An event of class c with drop bit d and level ``lvl`` finds the flow state S
+in its update cycle, and the class parameters that stood in the cycle in which
+it left the data stage.
+
+1. ``avg' = S.avg - (S.avg >> 2) + (lvl >> 2)``, 12 bits, which cannot
+   overflow.
+2. ``drops' = min(S.drops + d, 127)``.
+3. ``raise = d or (avg' > THRESHOLD[c])``.
+4. ``base = START[c]`` when S.interval is 0, else S.interval.
+5. A raise gives ``cand = base + (base >> UP[c])``, 21 bits. A lower gives
+   ``cand = base - (base >> DOWN[c])``.
+6. ``interval' = max(min(max(cand, FLOOR[c]), CEIL[c]), 1)``. The interval is
+   never 0 after an update, so the start substitution in step 4 applies only
+   to a word read from the SRAM and is made in the data stage.
+7. Stepping B, with ``CTRL.RAISE_HOLD`` set: a raise that finds S.raised set
+   is ignored and the interval stays S.interval (after step 4), and an applied
+   raise sets raised'. In stepping A, and in stepping B with the enable clear,
+   raised' is S.raised.
+
+The time stage then decides whether the event schedules a grant. ``now_t`` is
+``now`` in the event's time cycle (the last cycle in the time stage), and
+``T_s = T[23:2]``.
+
+- When ``T_s`` is after the current slot (``T_s >= cur + 1``), the flow has a
+  grant that is not yet due. The event only updates the state, and T stays.
+- Otherwise ``T' = now_t + min(interval', R)`` and the event inserts an entry
+  whose target slot is ``T'[23:2]``.
+
+A flow therefore has at most one entry that is not yet due, however often its
+events come. An event that finds its flow's entry due but not yet granted (a
+spill, or grants held back at the port) adds a second entry, and the pacing
+holds because T' counts from now.
+
+Refresh and inspection
+~~~~~~~~~~~~~~~~~~~~~~
+
+A refresh is requested in each cycle in which ``now[11:0] = 0`` and
+initialization is done. It targets the lane's refresh index, which starts at 0
+and steps by one each refresh, wrapping at L. In its time cycle it sets
+``T' = now_t`` when ``T_s`` is not after the current slot, and changes nothing
+else. Every flow is refreshed once in each ``L * 4096`` cycles (at most 2**22),
+so no stored time is more than 2**21 + 2**22 behind ``now`` and none can look
+ahead across the wrap.
+
+An inspection is started by a write of ``INSPECT`` (see :doc:`interface`). It
+captures the word that its flow has in the inspection's update cycle, and
+writes the word back unchanged. Both operations write back the word they carry
+and insert nothing.
+
+Calendar wheel
+~~~~~~~~~~~~~~
+
+The wheel has 256 slots of four entries. Each entry is 16 bits: local index in
+the low LB bits, class in the next three, and the turn bits of the reserved
+slot in the top TB bits. Entries are held in two 128x64 macros (slot ``s[7]``
+selects the macro, ``s[6:0]`` the word, position p is bits ``16p+15:16p``).
+A 4-bit position mask for each slot is held in flip-flops, so that the
+reservation loop never waits on an SRAM.
+
+Drain
+~~~~~
+
+The drain pointer D is the next slot to read, a 22-bit count that is 0 in
+cycle 0. Slot D is due when ``cur >= D``.
+
+- **Read.** In cycle k the drain reads slot D when it is due and the word
+  register will be free at edge k+1 (it holds no grantable entry, or exactly
+  one that is granted in cycle k). At edge k+1 the word register takes the
+  slot's mask, the turn ``D[TB+7:8]`` and, in cycle k+1, the SRAM word, and D
+  steps by one. The pointer thus moves at most one slot a cycle.
+- **Grant.** An entry of the word register is grantable when its mask bit is
+  set and its turn bits equal the register's turn. In cycle k the drain grants
+  the lowest grantable entry when the lane's grant credit is above zero. At
+  edge k+1 the grant register takes it, the mask bits of the slot and of the
+  word register are cleared, and the credit counts down. Entries of other
+  turns stay in place.
+
+A full slot thus drains at one grant a cycle with its read hidden under the
+last grant, and a lane that falls behind catches up at one grant a cycle.
+
+Reservation
+~~~~~~~~~~~
+
+An event that inserts reaches the reserve stage with its target slot A. In
+each cycle that it sits there, with D as it stands in that cycle:
+
+- The guard is ``G = D + 2``. The window starts at ``W = A`` when
+  ``A >= G``, else at G.
+- The slots ``W`` to ``W + 31`` are searched in order. A slot is eligible when
+  its mask is not full and ``(s - D) mod 2**22 < 2**(TB+8)``, so that no turn
+  of the pointer can meet the entry before its own.
+- The first eligible slot s wins. The entry takes its lowest free position,
+  whose mask bit is set at the edge that ends the cycle, and the turn bits
+  ``s[TB+7:8]`` of the slot it actually takes. The word is written in the
+  insert stage.
+- With no eligible slot, the event waits and the pipeline freezes. The window
+  slides forward with the pointer in the next cycle.
+
+The write-back of the flow-state word is made in the cycle in which the
+operation leaves the reserve stage.
+
+The guard keeps every wheel write away from the slot that the drain reads:
+the entry is written at edge k+2 into a slot at least ``D + 2``, while the
+drain reads at most slot ``D + 1`` at that edge. The mask bit is set at edge
+k+1 into a slot at least ``D + 2``, after the drain has taken its snapshot of
+slot D.
+
+Reach and the slowest pace
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit time is never more than R cycles ahead of ``now``. With four turn
+bits the wheel reaches 15 turns, 15,360 cycles (13.7 us). A flow paced at the
+reach gets one grant of its class quantum each 15,360 cycles, 13.7 us; at the
+default quantum of 64 units (4 KB) that is about 2.4 Gb/s, and the quantum
+sets the slowest pace of each class below that. Class ceilings above R act as
+R.
+
+Merge and grant port
+--------------------
+
+Each lane's grant register feeds an 8-entry grant FIFO in the north band above
+the lane, written at the edge after the grant register is loaded. The lane
+starts with 8 credits, spends one for each grant and gets one back two edges
+after the merge pops its FIFO, so no FIFO can overflow.
+
+In cycle k, when the output queue holds at most one beat, the merge takes the
+heads of the non-empty FIFOs in round-robin order, starting at lane P, up to
+four. Slot i of the beat gets the i-th lane taken. Each grant is formed as
+handle ``local * N + lane``, its class, and the class's ``QUANTUM`` as it
+stands in cycle k. The beat enters the output queue at edge k+1 and P becomes
+the lane after the last one taken. No beat is formed when every FIFO is
+empty.
+
+The output queue holds two beats. ``gnt_valid`` and ``gnt_grant`` show its
+head, and a beat leaves at an edge at which ``gnt_ready`` is high. Both come
+from flip-flops beside their pins and pass only the reset gate.
+
+Initialization
+--------------
+
+From cycle 0 to cycle 127 each lane writes word n of all its banks in cycle n.
+The done flag rises in cycle 128, so ``fb_ready`` first rises in cycle 129.
+The wheel needs no initialization, because every position mask resets to 0.
+
+Register block and bridge
+-------------------------
+
+The register block runs on ``clk_core``. The class table feeds every lane and
+the merge. A register written in core cycle k holds its new value from cycle
+k+1.
+
+The AHB front end runs on ``clk_fabric``. It registers the address phase,
+decodes the address and size, and answers an unsupported or unmapped access
+with a two-cycle ERROR response at once. Other accesses cross to ``clk_core``
+by a four-phase handshake:
+
+1. The front end captures ``hwdata`` at the end of the first data-phase cycle
+   and, once the synchronized acknowledge is low, raises ``req`` with address,
+   direction and data held in flip-flops.
+2. The core synchronizes ``req`` through two flip-flops. At the first core
+   edge at which the second stage is high and ``ack`` is low, the core performs
+   the access (a write updates its register, a read loads ``rdata``) and sets
+   ``ack``.
+3. The front end synchronizes ``ack`` through two flip-flops. When it sees it
+   high it loads ``hrdata`` from ``rdata``, ends the transfer with OKAY and
+   lowers ``req``.
+4. The core lowers ``ack`` when the synchronized ``req`` is low.
+
+``rdata``, address and data are held stable while they cross, so they are
+sampled under the handshake without synchronizers.
+
+Resets
+------
+
+Both resets are active low and assert asynchronously. Each must be held for at
+least 20 ns, eight ``clk_fabric`` cycles and 22 ``clk_core`` cycles, with both
+clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - release
+     - what it clears
+   * - ``rst_core_n``
+     - any time; synchronized by two flip-flops on ``clk_core``
+     - every ``clk_core`` register, both ports' state, the class table, the
+       lanes; the flow-state words are rewritten by initialization
+   * - ``rst_fabric_n``
+     - synchronous to ``clk_fabric``, as AHB requires
+     - the AHB front end and the fabric side of the bridge
+
+The core synchronizer's output asserts with the pin. It gates ``fb_ready`` and
+``gnt_valid`` beside their pins, so neither stays high into the first edge of
+a reset. The front end takes ``rst_fabric_n`` directly as its synchronous
+reset, so it is out of reset for the first transfer after release.
+
+A second synchronizer on ``clk_fabric`` gives the front end the core's reset
+state. While it shows the core in reset, a new access ends with ERROR, and a
+pending access is aborted with ERROR and ``req`` is lowered. An access that
+the core performed before the reset is undone by the reset itself, so no
+access is repeated, and none completes with OKAY without being performed.
+
+A reset of ``rst_fabric_n`` alone lowers ``req``. The core then lowers
+``ack``, and the 20 ns minimum lets the acknowledge fall before the front end
+leaves reset, so the first access after release cannot see a stale
+acknowledge. The core keeps its table and traffic runs on.
+
+The minimum length is set by the core reset crossing into the fabric domain
+(three ``clk_fabric`` edges), the abort (one more) and ``req`` falling through
+the core synchronizer (three ``clk_core`` edges) before the core leaves reset:
+about 13 ns, rounded up to 20 ns.
+
+Test
+----
+
+Full scan has 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_fabric``,
+stitched by location. Flops are swapped for scan flops after the floorplan. No
+chain ends on a synchronizer's first stage. Clock gates are inferred by
+synthesis from enables and take ``scan_en`` on their test pin. ``scan_mode``
+bypasses the reset synchronizers, so that the resets are controlled from their
+pins in test. In ``shift`` both clocks run at 100 MHz.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty setup, hold
+     - domain
+   * - ``clk_core``
+     - 892.8 ps (1.12 GHz)
+     - 27 ps, 8 ps
+     - lanes, distributor, merge, register block, core side of the bridge
+   * - ``clk_fabric``
+     - 2.5 ns (400 MHz)
+     - 75 ps, 8 ps
+     - AHB front end, fabric side of the bridge
+
+The clocks are asynchronous. The crossings are the two handshake signals and
+the reset state, each through a two-flop synchronizer, and the held address,
+data and read data, which are qualified by the handshake. Each is bounded in
+the constraints by a maximum delay of one ``clk_core`` period.
+
+The SRAM clock pins are hung on the clock tree ahead of the registers that
+feed them, so that the 50 ps hold of their inputs is met by skew instead of by
+buffers. The offset is set and measured at the fast corner with OCV, where it
+is smallest.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C, the period of 892.8 ps loses 27 ps to uncertainty,
+about 25 ps to clock-path OCV and about 100 ps to the scan flop's clock to
+output and setup. With 5% late derate on the data path about 700 ps remain for
+logic and wire, 16 to 19 gate levels. Every input is registered beside its
+pin: the feedback inputs have 893 - 360 ps and the occupancy inputs 893 - 450
+ps, less the wire to the first flop. The grant outputs and ``fb_ready`` come
+from flip-flops beside their pins.
+
+The three one-cycle loops:
+
+- **Interval loop** (update stage): bypass select, shift, 21-bit add, clamp.
+  The bound compares are made beside the add, and the loop must keep 60 ps of
+  slack at placement for the stepping B gate.
+- **Credit-time loop** (time stage): bypass select of T, slot compare with
+  ``now``, select of T' from ``now_t + interval'``, which is formed beside it.
+- **Reservation loop** (reserve stage): the window mask is decoded from the
+  registered target beside the loop, the first eligible slot is found in place
+  by a segmented prefix over the 256 full flags, and the winner's mask bit is
+  set. There is no rotate in the loop.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized for 62% starting utilization of the
+first synthesis (standard cells and macros over the core). The outline, the
+macro stacks and the channels are derived in the floorplan's run record from
+that synthesis.
+
+- Each lane is a vertical strip under the north band. Its macros stand in
+  columns turned so that their pin edges face the lane's logic, and the
+  columns of neighbouring lanes stand back to back.
+- The north band holds the port registers, broadcast registers, lane queues
+  and grant FIFOs above their lanes, the occupancy stage, the register block
+  near the occupancy pins and the merge under the grant pins, in pin order.
+- A west column holds the AHB front end, the bridge, the reset synchronizers
+  and the scan ports.
+- Signals route on M1 to M7.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, straps on M5 to M7, and a mesh on M8 and M9
+whose straps are the block's supply pins. Each macro's M4 stripes are joined
+by M5 straps across it. Static drop must stay under 3% on each rail with each
+macro at 1.2 mW, at the power of the sustained workload.
+
+Stepping B
+----------
+
+Once a flow's interval is raised, further raises are ignored until its next
+grant, which counts when the lane issues it to the merge. The raised bit holds
+that state and ``CTRL.RAISE_HOLD`` enables it. Stepping A carries the bit
+through the pipeline and the bypass, writes it back as read and clears it at
+each grant, so synthesis keeps that path. The change for stepping B is the set
+of the bit on an applied raise, the gate that ignores a raise while the bit is
+set, and the enable flop with its register decode.
