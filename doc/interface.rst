@@ -281,8 +281,9 @@ leaves. A clear and a count in the same cycle leave the count of that cycle.
 Inspection
 ~~~~~~~~~~
 
-A write of ``INSPECT`` with a valid handle sets ``INSPECT_BUSY`` and sends an
-inspection to the flow's lane. The inspection captures the flow-state word as
+A write of ``INSPECT`` with a valid handle, performed by the core in cycle
+k, sets ``INSPECT_BUSY`` from cycle k+1 and sends an inspection to the flow's
+lane, where it is pending from cycle k+2 until the lane's read stage takes it. The inspection captures the flow-state word as
 the flow has it in the inspection's update cycle (see :doc:`specification`,
 flow state) into ``INSPECT_LO`` and ``INSPECT_HI`` and clears
 ``INSPECT_BUSY``. Software polls ``STATUS`` before reading the word. A write

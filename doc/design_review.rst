@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each of them worked concrete
+cases through the plan, and each finding below comes with the case that
+fails. A second round of cases, found by reading the plan against the
+requirements, follows the first. The plan was fixed in the specification, and
+no requirement was eased. The last column names the test or run that covers
+the finding. A row whose cover has not run yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - A slot of four entries drained at four cycles a slot reaches only 892
+       cycles ahead, short of the 1,100-cycle fair share of 3,072 flows, so a
+       loaded NIC cannot be throttled.
+     - high
+     - Slot of four cycles, 16-bit entries with turn bits (four at six
+       lanes, 15 turns of reach), drain of current-turn entries only, credit
+       times limited to the reach.
+     - bench run ``test=reach`` (intervals past one turn and past the reach)
+   * - R2
+     - The guard taken two stages before the wheel write lets a catching-up
+       pointer read a slot while it is written, so a stale entry is granted
+       and the new one lost.
+     - high
+     - Guard of D + 2 applied in the reserve stage against that cycle's
+       pointer, which moves at most one slot a cycle.
+     - lane assertion that no slot is read on the edge it is written, active
+       in every bench run
+   * - R3
+     - A waiting insert whose window is full waits for the slot under the
+       pointer, so it is granted a turn late or the lane stalls for a turn.
+     - high
+     - The window of a waiting insert starts each cycle at the later of its
+       target and the guarded pointer.
+     - bench run ``test=window``
+   * - R4
+     - A registered ``fb_ready`` that counts one beat in flight lets four
+       events be overwritten; a merge FIFO that stops its lane only when full
+       loses the grants in the stages between them.
+     - high
+     - ``fb_ready`` reserves room for every beat in flight (see S3); lanes
+       drain on credits.
+     - bench runs ``test=one_lane`` and ``test=backpressure``
+   * - R5
+     - A raise rule based on the stored credit time compares a stale time,
+       misses spilled or held-back grants and refuses raises for a backlogged
+       flow.
+     - high
+     - The grant itself clears the raised bit (see S2), and stepping B
+       ignores a raise while the bit is set.
+     - stepping B bench runs (not run yet)
+   * - R6
+     - A spare bit written as 0 and never read is removed by synthesis with
+       its pipeline and bypass flops, so stepping B would need about 30 flops.
+     - high
+     - Stepping A carries the bit through the pipeline and the bypass,
+       writes it back as read and clears it at each grant.
+     - check of the first synthesized netlist (not run yet)
+   * - R7
+     - ``fb_ready`` with a synchronous reset takes a beat as the reset
+       clears the port registers; a front end behind a synchronizer answers
+       the first access after release while still in reset.
+     - high
+     - ``fb_ready`` and ``gnt_valid`` gated by the synchronizer's
+       asynchronously asserted output; the front end uses ``rst_fabric_n``
+       directly.
+     - bench runs ``test=core_reset`` and ``test=fabric_reset``
+   * - R8
+     - Rotating the 32-slot window, finding the first free slot and mapping
+       it back is about 25 gate levels, 900 ps against 700.
+     - high
+     - Window mask decoded beside the loop, first free slot found in place
+       by a segmented prefix, no rotate.
+     - placed timing of the reservation loop at SS (not run yet)
+   * - R9
+     - With its own broadcast register and a stage 5 of compare, add,
+       write-back and clamp, the wheel write came at cycle 9.
+     - high
+     - Fall-through lane queue, both sums formed side by side, write-back
+       and slot clamp in the reserve stage; the write is at cycle 7.
+     - latency assertion in the lane; placed timing of stages 4 to 6 (not
+       run yet)
+   * - R10
+     - A 60 ps flop overhead understates ``SDFHx1`` at SS (88 to 131 ps),
+       and the interval loop in its first order is about 790 ps.
+     - medium
+     - Budget restated from the Liberty, bound compares beside the add,
+       SLVT allowed on the loop.
+     - placed timing of the interval loop with 60 ps of slack (not run yet)
+   * - R11
+     - Three-high macro columns fit a 2:1 outline only above about 72,000
+       cells; the west column and six 43 um strips were wider than the core;
+       the lane figure gave 56,000 cells.
+     - medium
+     - Lane restated at about 12,500 cells, outline and stack height derived
+       from the first synthesis, west column counted in the width.
+     - floorplan run record (not run yet)
+   * - R12
+     - A bank taken from local-index bits 8 and 7 aliases handles at three
+       to five lanes (0 and 2,560 at five lanes).
+     - medium
+     - Bank = local div 128, address = local mod 128.
+     - bench build at five lanes (``make sim-lanes5``)
+   * - R13
+     - A 60 ps macro clock offset at SS shrinks to about 35 ps at FF,
+       leaving about 15 ps against the 50 ps hold.
+     - medium
+     - Offset set and measured at FF with OCV.
+     - sign-off hold at FF on every macro input (not run yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - Every event added a wheel entry. A flow at a 1,024-cycle interval with
+       an event every 20 cycles saturates at the reach and is then granted
+       every 20 cycles; at an event every 10 cycles it needs 1,536 entries of
+       the wheel's 1,024, and ``fb_ready`` stops every lane.
+     - high
+     - An event schedules only when its flow's credit time is not in a slot
+       after the current one, so a flow has at most one entry that is not yet
+       due, and a new credit time counts from now.
+     - bench run ``test=hot_flow``
+   * - S2
+     - With the spare bit cleared by a masked write at each grant, a grant's
+       clear can be overwritten by an older event's write-back, and a
+       buffered clear can overwrite a younger raise. Stepping A cannot show
+       it, because the bit is always 0.
+     - high
+     - Grant flags in flip-flops, one a flow: a grant clears the bit of every
+       operation of its flow in flight and sets the flag, which the next
+       operation of the flow absorbs in its data stage. The outcome is defined
+       by update cycle. No masked write, and the drain never waits.
+     - stepping B bench runs with two raises in one beat, a raise during a
+       spill, during ``gnt_ready`` low and during a backlog (not run yet)
+   * - S3
+     - ``fb_ready`` computed in cycle k counted three beats, but four can
+       still arrive: the broadcast register, the port registers, the beat
+       accepted at edge k+1 and the one it admits. Twelve free places take
+       sixteen events.
+     - high
+     - Room for four beats (16 events) in every lane queue of 24.
+     - bench run ``test=one_lane``
+   * - S4
+     - With grants held back, the drain pointer lags by over a turn, and an
+       entry placed 16 turns or more past the pointer matches its turn bits
+       early and is granted more than 10,000 cycles too soon.
+     - high
+     - A slot is eligible only while it lies less than 16 turns past the
+       pointer; otherwise the insert waits.
+     - bench run ``test=backpressure``
+   * - S5
+     - An entry moved by the guard or a spill past slot 255 kept the turn of
+       its credit time and was granted 15 turns late.
+     - high
+     - The entry stores the turn of the slot it actually takes.
+     - bench runs ``test=window`` and ``test=reach``

@@ -1,0 +1,40 @@
+// Core side of the register bridge: request synchronizer, acknowledge and read data.
+module rca_bridge_core (
+  input  logic        clk,
+  input  logic        rst,
+
+  // FABRIC SIDE
+  input  logic        req,            // from clk_fabric
+  output logic        ack,
+  output logic [31:0] read_data,      // held for the fabric while ack is high
+
+  // REGISTER BLOCK
+  output logic        access,         // one-cycle strobe, the core performs the access
+  input  logic [31:0] register_data
+);
+
+  logic req_sync;
+
+  rca_sync_bit u_req_sync (
+    .clk (clk),
+    .d   (req),
+    .q   (req_sync)
+  );
+
+  assign access = req_sync & ~ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= req_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= register_data;
+    end
+  end
+
+endmodule

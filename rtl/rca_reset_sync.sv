@@ -1,0 +1,24 @@
+// Core reset synchronizer, bypassed by scan_mode in test.
+module rca_reset_sync (
+  input  logic clk,
+  input  logic rst_n,        // reset pin, asynchronous
+  input  logic scan_mode,
+  output logic rst_sync_n    // low while the core is in reset
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_sync_n = scan_mode ? rst_n : stage2;
+
+endmodule
