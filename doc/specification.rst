@@ -260,7 +260,8 @@ Refresh and inspection
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A refresh is requested in each cycle in which ``now[11:0] = 0`` and
-initialization is done. It targets the lane's refresh index, which starts at 0
+initialization is done, and the read stage takes it in that cycle unless the
+pipeline is frozen. Inspections wait until initialization is done. It targets the lane's refresh index, which starts at 0
 and steps by one each refresh, wrapping at L. In its time cycle it sets
 ``T' = now_t`` when ``T_s`` is not after the current slot, and changes nothing
 else. Every flow is refreshed once in each ``L * 4096`` cycles (at most 2**22),
@@ -329,6 +330,15 @@ the entry is written at edge k+2 into a slot at least ``D + 2``, while the
 drain reads at most slot ``D + 1`` at that edge. The mask bit is set at edge
 k+1 into a slot at least ``D + 2``, after the drain has taken its snapshot of
 slot D.
+
+The guard protects the slot but not the SRAM word, because a slot one or more
+turns ahead (``D + 256t`` or ``D + 1 + 256t``) shares its word with the slot
+being read. An entry that would be written on the edge at which its word is
+read goes into a pending write register instead, and is written at the next
+edge at which its macro's write port is free and its word is not read. The
+drain's word register takes a pending entry from that register in place of
+the SRAM data. A later collision flushes or merges the pending write, so one
+register is enough. None of this changes a cycle that is seen at the ports.
 
 Reach and the slowest pace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
