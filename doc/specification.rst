@@ -215,7 +215,8 @@ register (loaded at edge g+1) sets the flag at edge g+2 and clears the raised
 bit of every operation of that flow in the update, time and reserve stages in
 cycle g+1. An operation in the data stage reads the flag of its flow, clears
 the raised bit it carries when the flag is set, and clears the flag at the
-edge that ends the data stage, unless a new grant sets it in that cycle. The
+edge at which it leaves the data stage. A grant of its flow that sits in the
+grant register in that cycle is absorbed the same way and sets no flag. The
 cleared bit reaches the SRAM with that operation's write-back. This needs no
 write port beyond the pipeline's own and never stalls the drain. In stepping A
 every raised bit stays 0, and this path keeps it so.

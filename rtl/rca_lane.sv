@@ -9,7 +9,7 @@ module rca_lane
   input  logic                  rst,              // synchronous, from the core reset synchronizer
 
   // QUEUE HEAD
-  input  logic                  event_valid,      // queue not empty; head falls through
+  input  logic                  event_valid,      // queue not empty, head falls through
   input  logic [LB-1:0]         event_local,
   input  logic [2:0]            event_class,
   input  logic                  event_drop,
@@ -35,496 +35,563 @@ module rca_lane
   output logic                  init_done
 );
 
-  localparam int L   = lane_flows(NUM_LANES);
-  localparam int B   = flow_banks(NUM_LANES);
-  localparam int TB  = turn_bits(NUM_LANES);
-  localparam int R   = reach_cycles(NUM_LANES);
-  localparam int BKW = (B > 1) ? $clog2(B) : 1;
+  localparam int L = lane_flows(NUM_LANES);
+  localparam int B = flow_banks(NUM_LANES);
+  localparam int TB = turn_bits(NUM_LANES);
+  localparam int R = reach_cycles(NUM_LANES);
+  localparam int BANK_BITS = (B > 1) ? $clog2(B) : 1;
 
-  // Operation kinds.
-  localparam logic [1:0] OP_EVT = 2'd0;
-  localparam logic [1:0] OP_REF = 2'd1;
-  localparam logic [1:0] OP_INS = 2'd2;
+  // OPERATION KINDS
+  localparam logic [1:0] OP_EVENT = 2'd0;
+  localparam logic [1:0] OP_REFRESH = 2'd1;
+  localparam logic [1:0] OP_INSPECT = 2'd2;
 
-  // ---------------------------------------------------------------------------
+  // SLOT AND BOUND COMPARES
+  // Slot a is after slot b when (a - b - 1) mod 2**22 < 2**21.
+  function automatic logic slot_after(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] difference;
+    difference = a - b - 22'd1;
+    return difference < 22'(1 << 21);
+  endfunction
+
+  // Sign of a + b + c + carry, carry-saved so that it runs beside the add.
+  function automatic logic not_negative(input logic [21:0] a, input logic [21:0] b,
+                                        input logic [21:0] c, input logic carry);
+    logic [21:0] sum;
+    logic [21:0] carries;
+    logic [21:0] total;
+    sum = a ^ b ^ c;
+    carries = {((a[20:0] & b[20:0]) | (a[20:0] & c[20:0]) | (b[20:0] & c[20:0])), carry};
+    total = sum + carries;
+    return total < 22'(1 << 21);
+  endfunction
+
   // TIME AND INITIALIZATION
   logic [23:0] now;
-  logic        init_q;
+  logic        initialized;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      now    <= '0;
-      init_q <= 1'b0;
+      now <= '0;
+      initialized <= 1'b0;
     end else begin
       now <= now + 24'd1;
-      if (now == 24'd127) init_q <= 1'b1;
+      if (now == 24'd127)
+        initialized <= 1'b1;
     end
   end
 
-  assign init_done = init_q;
+  assign init_done = initialized;
 
-  // "a >= b + 1" for slots: (a - b - 1) mod 2**22 < 2**21.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic slot_after(input logic [21:0] a, input logic [21:0] b);
-    logic [21:0] d;
-    d = a - b - 22'd1;
-    return ~d[21];  // only the sign is used
-  endfunction
-
-  // x + y + z >= 2**23 offset test: returns 1 when x + y + z + cin, taken as a
-  // 24-bit two's complement number, is not negative. Carry-save first, so the
-  // bound compares run beside the add.
-  function automatic logic ge3(input logic [23:0] x, input logic [23:0] y,
-                               input logic [23:0] z, input logic [1:0] cin);
-    logic [23:0] s, c, t;
-    s = x ^ y ^ z;
-    c = ((x & y) | (x & z) | (y & z)) << 1;
-    t = s + c + 24'(cin);
-    return ~t[23];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // ---------------------------------------------------------------------------
   // PIPELINE CONTROL
   logic freeze;
-  logic adv;
-  assign adv = ~freeze;
+  logic advance;
 
-  // Grant register (from the wheel).
-  logic          g_valid;
-  logic [LB-1:0] g_local;
-  logic [2:0]    g_class;
+  assign advance = ~freeze;
 
-  assign grant_valid = g_valid;
-  assign grant_local = g_local;
-  assign grant_class = g_class;
-
-  // ---------------------------------------------------------------------------
   // READ STAGE
-  logic          ref_pend;
-  logic [LB-1:0] ref_idx;
-  logic          ref_req;
-  logic          rd_ref, rd_insp, rd_evt, rd_valid;
-  logic [LB-1:0] rd_local;
-  logic [1:0]    rd_op;
-  logic          rd_coll;
+  logic          refresh_pending;
+  logic [LB-1:0] refresh_index;
+  logic          refresh_request;
+  logic          read_refresh;
+  logic          read_inspect;
+  logic          read_event;
+  logic          read_valid;
+  logic [LB-1:0] read_local;
+  logic [1:0]    read_op;
+  logic          read_collision;
 
-  // Reserve stage state used here.
-  logic          r_valid;
-  logic [LB-1:0] r_local;
+  logic          reserve_valid;
+  logic [LB-1:0] reserve_local;
 
-  assign ref_req  = ref_pend | (init_q & (now[REFRESH_PERIOD_BITS-1:0] == '0));
-  assign rd_ref   = init_q & ref_req;
-  assign rd_insp  = init_q & ~ref_req & inspect_valid;
-  assign rd_evt   = init_q & ~ref_req & ~inspect_valid & event_valid;
-  assign rd_valid = rd_ref | rd_insp | rd_evt;
-  assign rd_local = rd_ref ? ref_idx : (rd_insp ? inspect_local : event_local);
-  assign rd_op    = rd_ref ? OP_REF : (rd_insp ? OP_INS : OP_EVT);
-  // The reserve stage writes this word back at the edge that ends the cycle:
-  // the read is suppressed and the data stage takes the written word.
-  assign rd_coll  = r_valid & (r_local == rd_local);
+  assign refresh_request = refresh_pending | (initialized & (now[REFRESH_PERIOD_BITS-1:0] == '0));
+  assign read_refresh = initialized & refresh_request;
+  assign read_inspect = initialized & ~refresh_request & inspect_valid;
+  assign read_event = initialized & ~refresh_request & ~inspect_valid & event_valid;
+  assign read_valid = read_refresh | read_inspect | read_event;
+  assign read_local = read_refresh ? refresh_index : (read_inspect ? inspect_local : event_local);
+  assign read_op = read_refresh ? OP_REFRESH : (read_inspect ? OP_INSPECT : OP_EVENT);
 
-  assign event_take   = rd_evt & adv;
-  assign inspect_take = rd_insp & adv;
+  // The reserve stage writes this word back at the edge that ends the cycle,
+  // so the read is suppressed and the data stage takes the written word.
+  assign read_collision = reserve_valid & (reserve_local == read_local);
+
+  assign event_take = read_event & advance;
+  assign inspect_take = read_inspect & advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_pend <= 1'b0;
-      ref_idx  <= '0;
+      refresh_pending <= 1'b0;
+      refresh_index <= '0;
     end else begin
-      ref_pend <= ref_req & freeze;
-      if (rd_ref && adv) ref_idx <= (ref_idx == LB'(L - 1)) ? '0 : ref_idx + LB'(1);
+      refresh_pending <= refresh_request & freeze;
+      if (read_refresh && advance)
+        refresh_index <= (refresh_index == LB'(L - 1)) ? '0 : refresh_index + LB'(1);
     end
   end
 
-  // ---------------------------------------------------------------------------
   // FLOW-STATE BANKS
-  logic [B-1:0][63:0] bank_rdata;
-  logic               wb_en;
-  logic [LB-1:0]      wb_local;
-  logic [63:0]        wb_data;
+  logic [B-1:0][63:0] bank_data;
+  logic               writeback_enable;
+  logic [63:0]        reserve_word;
 
   for (genvar k = 0; k < B; k++) begin : g_bank
-    logic read_en, write_en;
-    logic [6:0] write_addr;
-    assign read_en    = rd_valid & adv & ~rd_coll & (rd_local / 128 == LB'(k));
-    assign write_en   = init_q ? (wb_en & (wb_local / 128 == LB'(k))) : 1'b1;
-    assign write_addr = init_q ? 7'(wb_local % 128) : now[6:0];
+    logic       read_enable;
+    logic       write_enable;
+    logic [6:0] write_address;
+
+    assign read_enable = read_valid & advance & ~read_collision & (read_local / 128 == LB'(k));
+    assign write_enable = initialized ? (writeback_enable & (reserve_local / 128 == LB'(k))) : 1'b1;
+    assign write_address = initialized ? 7'(reserve_local % 128) : now[6:0];
+
     rca_sram_128x64 u_bank (
       .clk           (clk),
-      .read_enable   (read_en),
-      .read_address  (7'(rd_local % 128)),
-      .read_data     (bank_rdata[k]),
-      .write_enable  (write_en),
-      .write_address (write_addr),
-      .write_data    (init_q ? wb_data : 64'd0),
+      .read_enable   (read_enable),
+      .read_address  (7'(read_local % 128)),
+      .read_data     (bank_data[k]),
+      .write_enable  (write_enable),
+      .write_address (write_address),
+      .write_data    (initialized ? reserve_word : 64'd0),
       .write_mask    ({64{1'b1}})
     );
   end
 
-  // ---------------------------------------------------------------------------
   // DATA STAGE
-  logic          d_valid;
-  logic [1:0]    d_op;
-  logic [LB-1:0] d_local;
-  logic [2:0]    d_class;
-  logic          d_drop;
-  logic [11:0]   d_level;
-  logic          d_coll;
-  logic          d_rclr;       // raised bit cleared while held here
-  logic [BKW-1:0] d_bank;
+  logic                 data_valid;
+  logic [1:0]           data_op;
+  logic [LB-1:0]        data_local;
+  logic [2:0]           data_class;
+  logic                 data_drop;
+  logic [9:0]           data_quarter_level;
+  logic                 data_collision;
+  logic                 data_raise_clear;   // raised bit cleared while held here
+  logic [BANK_BITS-1:0] data_bank;
 
-  logic [63:0]   wb_word;      // last word written back
-  logic [63:0]   r_word_out;   // reserve stage word, as written back
-  logic          d_flag;
-  logic          d_gm;
-  logic          d_m1, d_m2, d_m3;
-  logic [63:0]   d_sram, d_word;
-  logic          d_iz;
-  logic          d_raised;
-  class_params_t d_cp;
+  logic [63:0]   writeback_word;            // last word written back
+  logic          data_flag;
+  logic          data_grant_match;
+  logic          data_match_update;
+  logic          data_match_time;
+  logic          data_match_reserve;
+  logic [63:0]   data_word;
+  logic          data_zero;
+  logic          data_raised;
+  class_params_t data_params;
 
-  // Update and time stage state used here.
-  logic          u_valid, t_valid;
-  logic [LB-1:0] u_local, t_local;
-  logic          u_s_iz, t_iz;
+  logic          update_valid;
+  logic [LB-1:0] update_local;
+  logic          update_event;
+  logic          update_source_zero;
+  logic          time_valid;
+  logic [LB-1:0] time_local;
+  logic [19:0]   time_interval;
+  logic [11:0]   time_average;
+  logic [6:0]    time_drops;
+  logic          time_raised;
+  logic          time_zero;
+  logic          time_grant_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_valid <= 1'b0;
-      d_op    <= OP_EVT;
-      d_local <= '0;
-      d_class <= '0;
-      d_drop  <= 1'b0;
-      d_level <= '0;
-      d_coll  <= 1'b0;
-      d_rclr  <= 1'b0;
-      d_bank  <= '0;
-    end else if (adv) begin
-      d_valid <= rd_valid;
-      d_op    <= rd_op;
-      d_local <= rd_local;
-      d_class <= event_class;
-      d_drop  <= event_drop;
-      d_level <= event_level;
-      d_coll  <= rd_coll;
-      d_rclr  <= 1'b0;
-      d_bank  <= BKW'(rd_local / 128);
+      data_valid <= 1'b0;
+      data_op <= OP_EVENT;
+      data_local <= '0;
+      data_class <= '0;
+      data_drop <= 1'b0;
+      data_quarter_level <= '0;
+      data_collision <= 1'b0;
+      data_raise_clear <= 1'b0;
+      data_bank <= '0;
+    end else if (advance) begin
+      data_valid <= read_valid;
+      data_op <= read_op;
+      data_local <= read_local;
+      data_class <= event_class;
+      data_drop <= event_drop;
+      data_quarter_level <= 10'(event_level >> 2);
+      data_collision <= read_collision;
+      data_raise_clear <= 1'b0;
+      data_bank <= BANK_BITS'(read_local / 128);
     end else begin
-      d_rclr  <= d_rclr | d_flag | d_gm;
+      data_raise_clear <= data_raise_clear | data_flag | data_grant_match;
     end
   end
 
-  assign d_gm   = g_valid & (g_local == d_local);
-  assign d_m1   = u_valid & (u_local == d_local);
-  assign d_m2   = t_valid & (t_local == d_local);
-  assign d_m3   = r_valid & (r_local == d_local);
-  assign d_sram = bank_rdata[d_bank];
-  assign d_word = d_m3 ? r_word_out : (d_coll ? wb_word : d_sram);
-  assign d_iz   = (d_word[19:0] == 20'd0);
-  assign d_raised = d_word[63] & ~(d_flag | d_gm | d_rclr);
-  assign d_cp   = class_table[d_class];
+  assign data_grant_match = grant_valid & (grant_local == data_local);
+  assign data_match_update = update_valid & (update_local == data_local);
+  assign data_match_time = time_valid & (time_local == data_local);
+  assign data_match_reserve = reserve_valid & (reserve_local == data_local);
+  assign data_word = data_match_reserve ? reserve_word : (data_collision ? writeback_word : bank_data[data_bank]);
+  assign data_zero = (data_word[19:0] == 20'd0);
+  assign data_raised = data_word[63] & ~(data_flag | data_grant_match | data_raise_clear);
+  assign data_params = class_table[data_class];
 
-  rca_lane_flags #(.L(L), .LB(LB)) u_flags (
-    .clk       (clk),
-    .rst       (rst),
-    .set_valid (g_valid),
-    .set_local (g_local),
-    .rd_local  (d_local),
-    .rd_leave  (d_valid & adv),
-    .rd_flag   (d_flag)
+  rca_lane_flags #(
+    .L  (L),
+    .LB (LB)
+  ) u_flags (
+    .clk        (clk),
+    .rst        (rst),
+    .set_valid  (grant_valid),
+    .set_local  (grant_local),
+    .read_local (data_local),
+    .read_leave (data_valid & advance),
+    .read_flag  (data_flag)
   );
 
-  // Class bounds: F1 = max(FLOOR, 1), C1 = max(CEIL, 1), CR = min(C1, R).
-  logic [19:0] d_f1, d_c1, d_cr, d_fc, d_fcr;
-  assign d_f1  = (d_cp.floor == 20'd0) ? 20'd1 : d_cp.floor;
-  assign d_c1  = (d_cp.ceil == 20'd0) ? 20'd1 : d_cp.ceil;
-  assign d_cr  = (d_c1 > 20'(R)) ? 20'(R) : d_c1;
-  assign d_fc  = (d_f1 < d_c1) ? d_f1 : d_c1;
-  assign d_fcr = (d_f1 < d_cr) ? d_f1 : d_cr;
+  // Class bounds, with 1 in place of 0
+  logic [19:0] floor_one;
+  logic [19:0] ceiling_one;
 
-  // ---------------------------------------------------------------------------
-  // UPDATE STAGE
-  logic [1:0]    u_op_q;
-  logic [2:0]    u_class;
-  logic          u_drop;
-  logic [11:0]   u_level;
-  logic [63:0]   u_word;
-  logic          u_iz;
-  logic          u_sel_t, u_sel_r, u_sel_d;        // word source: time, reserve, own
-  logic          u_b_t, u_b_r, u_b_d, u_b_s;       // interval base: ... or START
-  logic [3:0]    u_up, u_down;
-  logic [11:0]   u_thr;
-  logic [19:0]   u_start, u_f1, u_fc, u_fcr;
-  logic [20:0]   u_c1p, u_crp;                      // C1 + 1, CR + 1
+  assign floor_one = (data_params.floor == 20'd0) ? 20'd1 : data_params.floor;
+  assign ceiling_one = (data_params.ceil == 20'd0) ? 20'd1 : data_params.ceil;
 
-  // Time and reserve stage words used by the bypass.
-  logic [19:0]   t_intv, r_intv;
-  logic [11:0]   t_avg, r_avg;
-  logic [6:0]    t_drops, r_drops;
-  logic          t_raised, r_raised;
-  logic [23:0]   r_T;
-  logic          t_op_evt;
-  logic          r_iz;
+  // Bypass sources for the update stage. The time-stage operation is the
+  // interval loop and stays a select there. Every other source, the reserve
+  // stage included (it holds the time-stage operation of this cycle), and the
+  // START substitution are chosen here.
+  logic        source_time_zero;
+  logic [19:0] source_base;
+  logic [19:0] source_interval;
+  logic [11:0] source_average;
+  logic [6:0]  source_drops;
+  logic        source_raised;
+  logic        source_zero;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      u_valid <= 1'b0;
-      u_op_q  <= OP_EVT;
-      u_local <= '0;
-      u_class <= '0;
-      u_drop  <= 1'b0;
-      u_level <= '0;
-      u_word  <= '0;
-      u_iz    <= 1'b0;
-      {u_sel_t, u_sel_r, u_sel_d} <= 3'b001;
-      {u_b_t, u_b_r, u_b_d, u_b_s} <= 4'b0010;
-      u_up    <= '0;
-      u_down  <= '0;
-      u_thr   <= '0;
-      u_start <= '0;
-      u_f1    <= '0;
-      u_fc    <= '0;
-      u_fcr   <= '0;
-      u_c1p   <= '0;
-      u_crp   <= '0;
-    end else if (adv) begin
-      u_valid <= d_valid;
-      u_op_q  <= d_op;
-      u_local <= d_local;
-      u_class <= d_class;
-      u_drop  <= d_drop;
-      u_level <= d_level;
-      u_word  <= {d_raised, d_word[62:0]};
-      u_iz    <= d_iz;
-      u_sel_t <= d_m1;
-      u_sel_r <= ~d_m1 & d_m2;
-      u_sel_d <= ~d_m1 & ~d_m2;
-      // The word that a time-stage source carries has interval 0 only when a
-      // refresh or inspection passes a word that never had an event.
-      u_b_t   <= d_m1 & ~((u_op_q != OP_EVT) & u_s_iz);
-      u_b_r   <= ~d_m1 & d_m2 & ~t_iz;
-      u_b_d   <= ~d_m1 & ~d_m2 & ~d_iz;
-      u_b_s   <= (d_m1 & (u_op_q != OP_EVT) & u_s_iz) | (~d_m1 & d_m2 & t_iz) | (~d_m1 & ~d_m2 & d_iz);
-      u_up    <= d_cp.up;
-      u_down  <= d_cp.down;
-      u_thr   <= d_cp.threshold;
-      u_start <= d_cp.start;
-      u_f1    <= d_f1;
-      u_fc    <= d_fc;
-      u_fcr   <= d_fcr;
-      u_c1p   <= {1'b0, d_c1} + 21'd1;
-      u_crp   <= {1'b0, d_cr} + 21'd1;
-    end else begin
-      u_word[63] <= u_word[63] & ~(u_valid & g_valid & (g_local == u_local));
-    end
-  end
+  assign source_time_zero = ~update_event & update_source_zero;
 
-  // Bypass select (one-hot, registered in the data stage).
-  logic [19:0] s_intv, s_base;
-  logic [11:0] s_avg;
-  logic [6:0]  s_drops;
-  logic        s_raised;
-  logic [23:0] s_T;
-
-  assign s_intv   = ({20{u_sel_t}} & t_intv) | ({20{u_sel_r}} & r_intv) | ({20{u_sel_d}} & u_word[19:0]);
-  assign s_base   = ({20{u_b_t}} & t_intv) | ({20{u_b_r}} & r_intv) | ({20{u_b_d}} & u_word[19:0])
-                  | ({20{u_b_s}} & u_start);
-  assign s_avg    = ({12{u_sel_t}} & t_avg) | ({12{u_sel_r}} & r_avg) | ({12{u_sel_d}} & u_word[55:44]);
-  assign s_drops  = ({7{u_sel_t}} & t_drops) | ({7{u_sel_r}} & r_drops) | ({7{u_sel_d}} & u_word[62:56]);
-  assign s_raised = (u_sel_t & t_raised) | (u_sel_r & r_raised) | (u_sel_d & u_word[63]);
-  assign u_s_iz   = (u_sel_t & t_iz) | (u_sel_r & r_iz) | (u_sel_d & u_iz);
-  // T: the time-stage source has no final T yet; the time stage takes it.
-  assign s_T      = u_sel_r ? r_T : u_word[43:20];
-
-  // Event update.
-  logic [11:0] e_avg;
-  logic [6:0]  e_drops;
-  logic        e_raise;
-  logic [19:0] sh_up, sh_dn;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] c_up, c_dn;     // bit 20 only matters above CEIL, which the clamp replaces
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        up_ge_f, up_gt_c, up_gt_r, dn_ge_f, dn_gt_c, dn_gt_r;
-  logic [19:0] up_i, up_m, dn_i, dn_m, e_intv, e_m;
-
-  assign e_avg   = s_avg - (s_avg >> 2) + (u_level >> 2);
-  assign e_drops = (s_drops == 7'd127) ? 7'd127 : s_drops + 7'(u_drop);
-  assign e_raise = u_drop | (e_avg > u_thr);
-
-  assign sh_up = s_base >> u_up;
-  assign sh_dn = s_base >> u_down;
-  assign c_up  = {1'b0, s_base} + {1'b0, sh_up};
-  assign c_dn  = {1'b0, s_base} - {1'b0, sh_dn};
-
-  // Bound compares beside the add: base +- shifted against each bound.
-  assign up_ge_f = ge3({4'd0, s_base}, {4'd0, sh_up}, ~{4'd0, u_f1}, 2'd1);
-  assign up_gt_c = ge3({4'd0, s_base}, {4'd0, sh_up}, ~{3'd0, u_c1p}, 2'd1);
-  assign up_gt_r = ge3({4'd0, s_base}, {4'd0, sh_up}, ~{3'd0, u_crp}, 2'd1);
-  assign dn_ge_f = ge3({4'd0, s_base}, ~{4'd0, sh_dn}, ~{4'd0, u_f1}, 2'd2);
-  assign dn_gt_c = ge3({4'd0, s_base}, ~{4'd0, sh_dn}, ~{3'd0, u_c1p}, 2'd2);
-  assign dn_gt_r = ge3({4'd0, s_base}, ~{4'd0, sh_dn}, ~{3'd0, u_crp}, 2'd2);
-
-  // interval' = min(max(cand, F1), C1); m = min(interval', R) = min(max(cand, F1), CR).
-  assign up_i = !up_ge_f ? u_fc  : (up_gt_c ? u_c1p[19:0] - 20'd1 : c_up[19:0]);
-  assign up_m = !up_ge_f ? u_fcr : (up_gt_r ? u_crp[19:0] - 20'd1 : c_up[19:0]);
-  assign dn_i = !dn_ge_f ? u_fc  : (dn_gt_c ? u_c1p[19:0] - 20'd1 : c_dn[19:0]);
-  assign dn_m = !dn_ge_f ? u_fcr : (dn_gt_r ? u_crp[19:0] - 20'd1 : c_dn[19:0]);
-  assign e_intv = e_raise ? up_i : dn_i;
-  assign e_m    = e_raise ? up_m : dn_m;
-
-  // Stepping A: raised' = S.raised. The grant register clears it in this stage.
-  logic u_gm;
-  logic u_evt;
-  assign u_gm  = g_valid & (g_local == u_local);
-  assign u_evt = (u_op_q == OP_EVT);
-
-  // ---------------------------------------------------------------------------
-  // TIME STAGE
-  logic [1:0]    t_op;
-  logic [2:0]    t_class;
-  logic [23:0]   t_T;
-  logic          t_m1;         // the operation ahead (now in reserve) is the same flow
-  logic [19:0]   t_m;
-  logic          t_gm;
-  logic [23:0]   t_Tin, t_tnew, t_Tout;
-  logic          t_after, t_ins;
-
-  assign t_op_evt = (t_op == OP_EVT);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      t_valid  <= 1'b0;
-      t_op     <= OP_EVT;
-      t_local  <= '0;
-      t_class  <= '0;
-      t_intv   <= '0;
-      t_avg    <= '0;
-      t_drops  <= '0;
-      t_raised <= 1'b0;
-      t_iz     <= 1'b0;
-      t_T      <= '0;
-      t_m1     <= 1'b0;
-      t_m      <= '0;
-    end else if (adv) begin
-      t_valid  <= u_valid;
-      t_op     <= u_op_q;
-      t_local  <= u_local;
-      t_class  <= u_class;
-      t_intv   <= u_evt ? e_intv : s_intv;
-      t_avg    <= u_evt ? e_avg : s_avg;
-      t_drops  <= u_evt ? e_drops : s_drops;
-      t_raised <= s_raised & ~(u_valid & u_gm);
-      t_iz     <= ~u_evt & u_s_iz;
-      t_T      <= s_T;
-      t_m1     <= u_sel_t;
-      t_m      <= e_m;
-    end else begin
-      t_raised <= t_raised & ~t_gm;
-    end
-  end
-
-  assign t_gm    = t_valid & g_valid & (g_local == t_local);
-  // Credit-time loop: bypass select of T, slot compare with now, select of T'.
-  assign t_Tin   = t_m1 ? r_T : t_T;
-  assign t_after = slot_after(t_Tin[23:2], now[23:2]);
-  assign t_tnew  = now + {4'd0, t_m};
-  assign t_ins   = t_valid & t_op_evt & ~t_after;
   always_comb begin
-    t_Tout = t_Tin;
-    if (t_valid && !t_after) begin
-      if (t_op == OP_EVT) t_Tout = t_tnew;
-      else if (t_op == OP_REF) t_Tout = now;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // INSPECTION CAPTURE (the cycle after the inspection's update cycle)
-  logic        insp_done_q;
-  logic [63:0] insp_word_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      insp_done_q <= 1'b0;
-      insp_word_q <= '0;
+    if (data_match_time) begin
+      source_interval = time_interval;
+      source_average = time_average;
+      source_drops = time_drops;
+      source_raised = time_raised & ~time_grant_match;
+      source_zero = time_zero;
     end else begin
-      insp_done_q <= u_valid & (u_op_q == OP_INS) & adv;
-      if (u_valid && u_op_q == OP_INS && adv) begin
-        insp_word_q <= {s_raised, s_drops, s_avg, (u_sel_t ? t_Tout : s_T), s_intv};
-      end
+      source_interval = data_word[19:0];
+      source_average = data_word[55:44];
+      source_drops = data_word[62:56];
+      source_raised = data_raised;
+      source_zero = data_zero;
     end
+    if (data_match_update || source_zero)
+      source_base = data_params.start;
+    else
+      source_base = source_interval;
   end
 
-  assign inspect_done = insp_done_q;
-  assign inspect_word = insp_word_q;
+  // UPDATE STAGE
+  logic [1:0]  update_op;
+  logic [2:0]  update_class;
+  logic        update_drop;
+  logic [9:0]  update_quarter_level;
+  logic [13:0] update_raise_margin;         // level / 4 - THRESHOLD
+  logic        update_from_time;            // word from the time stage
+  logic        update_from_reserve;         // credit time from the reserve stage
+  logic        update_base_from_time;
+  logic [19:0] update_base;
+  logic [19:0] update_interval;
+  logic [11:0] update_average;
+  logic [6:0]  update_drops;
+  logic        update_raised;
+  logic        update_zero;
+  logic [23:0] update_credit;
+  logic [3:0]  update_up;
+  logic [3:0]  update_down;
+  logic [19:0] update_floor_clamp;          // min(floor, ceiling)
+  logic [19:0] update_ceiling;
+  logic [21:0] update_floor_negated;
+  logic [21:0] update_ceiling_negated;      // -(ceiling + 1)
+  logic        update_grant_match;
 
-  // ---------------------------------------------------------------------------
-  // RESERVE STAGE (flow-state write-back)
-  logic r_gm;
+  logic [23:0] reserve_credit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_valid  <= 1'b0;
-      r_local  <= '0;
-      r_intv   <= '0;
-      r_avg    <= '0;
-      r_drops  <= '0;
-      r_raised <= 1'b0;
-      r_iz     <= 1'b0;
-      r_T      <= '0;
-    end else if (adv) begin
-      r_valid  <= t_valid;
-      r_local  <= t_local;
-      r_intv   <= t_intv;
-      r_avg    <= t_avg;
-      r_drops  <= t_drops;
-      r_raised <= t_raised & ~t_gm;
-      r_iz     <= t_iz;
-      r_T      <= t_Tout;
+      update_valid <= 1'b0;
+      update_op <= OP_EVENT;
+      update_local <= '0;
+      update_class <= '0;
+      update_drop <= 1'b0;
+      update_quarter_level <= '0;
+      update_raise_margin <= '0;
+      update_from_time <= 1'b0;
+      update_from_reserve <= 1'b0;
+      update_base_from_time <= 1'b0;
+      update_base <= '0;
+      update_interval <= '0;
+      update_average <= '0;
+      update_drops <= '0;
+      update_raised <= 1'b0;
+      update_zero <= 1'b0;
+      update_credit <= '0;
+      update_up <= '0;
+      update_down <= '0;
+      update_floor_clamp <= '0;
+      update_ceiling <= '0;
+      update_floor_negated <= '0;
+      update_ceiling_negated <= '0;
+    end else if (advance) begin
+      update_valid <= data_valid;
+      update_op <= data_op;
+      update_local <= data_local;
+      update_class <= data_class;
+      update_drop <= data_drop;
+      update_quarter_level <= data_quarter_level;
+      update_raise_margin <= {4'd0, data_quarter_level} - {2'd0, data_params.threshold};
+      update_from_time <= data_match_update;
+      update_from_reserve <= ~data_match_update & data_match_time;
+      update_base_from_time <= data_match_update & ~source_time_zero;
+      update_base <= source_base;
+      update_interval <= source_interval;
+      update_average <= source_average;
+      update_drops <= source_drops;
+      update_raised <= source_raised;
+      update_zero <= source_zero;
+      update_credit <= data_word[43:20];
+      update_up <= data_params.up;
+      update_down <= data_params.down;
+      update_floor_clamp <= (floor_one < ceiling_one) ? floor_one : ceiling_one;
+      update_ceiling <= ceiling_one;
+      update_floor_negated <= -{2'd0, floor_one};
+      update_ceiling_negated <= ~{2'd0, ceiling_one};
     end else begin
-      r_raised <= r_raised & ~r_gm;
+      update_raised <= update_raised & ~(update_valid & update_grant_match);
     end
   end
 
-  assign r_gm       = r_valid & g_valid & (g_local == r_local);
-  assign r_word_out = {r_raised & ~r_gm, r_drops, r_avg, r_T, r_intv};
+  assign update_event = (update_op == OP_EVENT);
+  assign update_grant_match = grant_valid & (grant_local == update_local);
 
-  assign wb_en    = r_valid & adv;
-  assign wb_local = r_local;
-  assign wb_data  = r_word_out;
+  // Bypass select
+  logic [19:0] state_interval;
+  logic [19:0] state_base;
+  logic [11:0] state_average;
+  logic [6:0]  state_drops;
+  logic        state_raised;
+  logic [23:0] state_credit;
+
+  assign state_interval = update_from_time ? time_interval : update_interval;
+  assign state_base = update_base_from_time ? time_interval : update_base;
+  assign state_average = update_from_time ? time_average : update_average;
+  assign state_drops = update_from_time ? time_drops : update_drops;
+  assign state_raised = update_from_time ? time_raised : update_raised;
+  assign update_source_zero = update_from_time ? time_zero : update_zero;
+
+  // The time-stage source has no final credit time yet, the time stage takes it
+  assign state_credit = update_from_reserve ? reserve_credit : update_credit;
+
+  // Occupancy average and raise decision
+  logic [11:0] next_average;
+  logic [6:0]  next_drops;
+  logic [13:0] raise_sum;
+  logic        raise;
+
+  assign next_average = state_average - (state_average >> 2) + {2'd0, update_quarter_level};
+  assign next_drops = (state_drops == 7'd127) ? 7'd127 : state_drops + 7'(update_drop);
+  assign raise_sum = {2'd0, state_average} + ~{4'd0, state_average[11:2]} + update_raise_margin;
+  assign raise = update_drop | (raise_sum < 14'(1 << 13));
+
+  // Interval loop: shift, add and the bound compares beside it
+  logic [19:0] shift_up;
+  logic [19:0] shift_down;
+  logic [19:0] raised_interval;
+  logic [19:0] lowered_interval;
+  logic        up_above_floor;
+  logic        up_above_ceiling;
+  logic        down_above_floor;
+  logic        down_above_ceiling;
+  logic [19:0] up_interval;
+  logic [19:0] down_interval;
+  logic [19:0] next_interval;
+
+  assign shift_up = state_base >> update_up;
+  assign shift_down = state_base >> update_down;
+
+  // Bit 20 of either sum is above every ceiling, which the clamp replaces
+  assign raised_interval = state_base + shift_up;
+  // Written with the inverted shift so that synthesis keeps two carry
+  // networks and the raise select stays after them.
+  assign lowered_interval = state_base + ~shift_down + 20'd1;
+
+  assign up_above_floor = not_negative({2'd0, state_base}, {2'd0, shift_up}, update_floor_negated, 1'b0);
+  assign up_above_ceiling = not_negative({2'd0, state_base}, {2'd0, shift_up}, update_ceiling_negated, 1'b0);
+  assign down_above_floor = not_negative({2'd0, state_base}, ~{2'd0, shift_down}, update_floor_negated, 1'b1);
+  assign down_above_ceiling = not_negative({2'd0, state_base}, ~{2'd0, shift_down}, update_ceiling_negated, 1'b1);
+
+  assign up_interval = !up_above_floor ? update_floor_clamp : (up_above_ceiling ? update_ceiling : raised_interval);
+  assign down_interval = !down_above_floor ? update_floor_clamp : (down_above_ceiling ? update_ceiling : lowered_interval);
+  assign next_interval = raise ? up_interval : down_interval;
+
+  // TIME STAGE
+  logic [1:0]  time_op;
+  logic [2:0]  time_class;
+  logic [23:0] time_credit;
+  logic        time_from_reserve;          // the operation now in reserve is the same flow
+  logic        time_over_reach;
+  logic [23:0] time_credit_in;
+  logic [23:0] time_credit_new;
+  logic [23:0] time_credit_out;
+  logic        time_after;
+  logic        time_insert;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_word <= '0;
-    end else if (wb_en) begin
-      wb_word <= r_word_out;
+      time_valid <= 1'b0;
+      time_op <= OP_EVENT;
+      time_local <= '0;
+      time_class <= '0;
+      time_interval <= '0;
+      time_average <= '0;
+      time_drops <= '0;
+      time_raised <= 1'b0;
+      time_zero <= 1'b0;
+      time_credit <= '0;
+      time_from_reserve <= 1'b0;
+    end else if (advance) begin
+      time_valid <= update_valid;
+      time_op <= update_op;
+      time_local <= update_local;
+      time_class <= update_class;
+      time_interval <= update_event ? next_interval : state_interval;
+      time_average <= update_event ? next_average : state_average;
+      time_drops <= update_event ? next_drops : state_drops;
+      time_raised <= state_raised & ~(update_valid & update_grant_match);
+      time_zero <= source_time_zero;
+      time_credit <= state_credit;
+      time_from_reserve <= update_from_time;
+    end else begin
+      time_raised <= time_raised & ~time_grant_match;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // WHEEL, RESERVATION, DRAIN
-  rca_lane_wheel #(.LB(LB), .TB(TB)) u_wheel (
+  assign time_grant_match = time_valid & grant_valid & (grant_local == time_local);
+  assign time_over_reach = (time_interval > 20'(R));
+
+  // Credit-time loop: bypass select of T, slot compare with now, select of T'
+  assign time_credit_in = time_from_reserve ? reserve_credit : time_credit;
+  assign time_after = slot_after(time_credit_in[23:2], now[23:2]);
+  assign time_credit_new = time_over_reach ? now + 24'(R) : now + {4'd0, time_interval};
+  assign time_insert = time_valid & (time_op == OP_EVENT) & ~time_after;
+
+  always_comb begin
+    time_credit_out = time_credit_in;
+    if (time_valid && !time_after) begin
+      if (time_op == OP_EVENT)
+        time_credit_out = time_credit_new;
+      else if (time_op == OP_REFRESH)
+        time_credit_out = now;
+    end
+  end
+
+  // INSPECTION CAPTURE
+  logic        inspect_capture;
+  logic        inspect_done_register;
+  logic [63:0] inspect_word_register;
+
+  assign inspect_capture = update_valid & (update_op == OP_INSPECT) & advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inspect_done_register <= 1'b0;
+      inspect_word_register <= '0;
+    end else begin
+      inspect_done_register <= inspect_capture;
+      if (inspect_capture)
+        inspect_word_register <= {state_raised, state_drops, state_average,
+                                  (update_from_time ? time_credit_out : state_credit), state_interval};
+    end
+  end
+
+  assign inspect_done = inspect_done_register;
+  assign inspect_word = inspect_word_register;
+
+  // RESERVE STAGE
+  logic [19:0] reserve_interval;
+  logic [11:0] reserve_average;
+  logic [6:0]  reserve_drops;
+  logic        reserve_raised;
+  logic        reserve_grant_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_valid <= 1'b0;
+      reserve_local <= '0;
+      reserve_interval <= '0;
+      reserve_average <= '0;
+      reserve_drops <= '0;
+      reserve_raised <= 1'b0;
+      reserve_credit <= '0;
+    end else if (advance) begin
+      reserve_valid <= time_valid;
+      reserve_local <= time_local;
+      reserve_interval <= time_interval;
+      reserve_average <= time_average;
+      reserve_drops <= time_drops;
+      reserve_raised <= time_raised & ~time_grant_match;
+      reserve_credit <= time_credit_out;
+    end else begin
+      reserve_raised <= reserve_raised & ~reserve_grant_match;
+    end
+  end
+
+  assign reserve_grant_match = reserve_valid & grant_valid & (grant_local == reserve_local);
+  assign reserve_word = {reserve_raised & ~reserve_grant_match, reserve_drops, reserve_average, reserve_credit, reserve_interval};
+
+  // Flow-state write-back
+  assign writeback_enable = reserve_valid & advance;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      writeback_word <= '0;
+    else if (writeback_enable)
+      writeback_word <= reserve_word;
+  end
+
+  // WHEEL, RESERVATION AND DRAIN
+  rca_lane_wheel #(
+    .LB (LB),
+    .TB (TB)
+  ) u_wheel (
     .clk           (clk),
     .rst           (rst),
-    .t_ins         (t_ins),
-    .t_local       (t_local),
-    .t_class       (t_class),
-    .t_m           (t_m),
-    .t_a           (t_tnew[TB+9:2]),
+    .insert        (time_insert),
+    .insert_local  (time_local),
+    .insert_class  (time_class),
+    .insert_interval   (time_interval),
+    .insert_over_reach (time_over_reach),
+    .insert_target (time_credit_new[TB+9:2]),
     .freeze        (freeze),
-    .grant_valid   (g_valid),
-    .grant_local   (g_local),
-    .grant_class   (g_class),
+    .grant_valid   (grant_valid),
+    .grant_local   (grant_local),
+    .grant_class   (grant_class),
     .credit_return (credit_return)
   );
 
-`ifndef SYNTHESIS
-  // An event taken by the read stage with no freeze in the following cycles
-  // has its wheel entry written at the end of its insert cycle (read + 5).
+  // ASSERTIONS
+  logic [4:0]         taken_history;
+  logic [4:0][LB-1:0] local_history;
+  logic [3:0]         freeze_history;
+  logic [1:0]         insert_history;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_history <= '0;
+      local_history <= '0;
+      freeze_history <= '0;
+      insert_history <= '0;
+    end else begin
+      taken_history <= {taken_history[3:0], event_take};
+      local_history <= {local_history[3:0], event_local};
+      freeze_history <= {freeze_history[2:0], freeze};
+      insert_history <= {insert_history[0], time_insert};
+    end
+  end
+
+  // An event taken with no freeze after it has its wheel entry written at the
+  // end of its insert cycle, five cycles after the read.
   a_insert_latency: assert property (@(posedge clk) disable iff (rst)
-    ($past(event_take, 5) && !$past(freeze, 4) && !$past(freeze, 3) && !$past(freeze, 2)
-     && !$past(freeze, 1) && $past(t_ins, 2))
-    |-> (u_wheel.ins_v && u_wheel.ins_entry[LB-1:0] == $past(event_local, 5)));
-`endif
+    !(taken_history[4] && freeze_history == '0 && insert_history[1])
+    || (u_wheel.insert_write && u_wheel.insert_entry[LB-1:0] == local_history[4]));
 
 endmodule

@@ -1,5 +1,4 @@
-// Calendar wheel of one lane: position mask, reservation loop, entry write,
-// drain, grant register and grant credits.
+// Calendar wheel of one lane with its reservation, drain and grant register.
 module rca_lane_wheel
   import rca_pkg::GRANT_FIFO_DEPTH, rca_pkg::WINDOW, rca_pkg::GUARD;
 #(
@@ -9,15 +8,16 @@ module rca_lane_wheel
   input  logic          clk,
   input  logic          rst,
 
-  // TIME STAGE (the operation that enters the reserve stage when not frozen)
-  input  logic          t_ins,        // event that inserts
-  input  logic [LB-1:0] t_local,
-  input  logic [2:0]    t_class,
-  input  logic [19:0]   t_m,          // min(interval', R)
-  input  logic [TB+7:0] t_a,          // (now_t + t_m)[TB+9:2], low bits of the target slot
+  // TIME STAGE
+  input  logic          insert,          // event that inserts, enters the reserve stage unless frozen
+  input  logic [LB-1:0] insert_local,
+  input  logic [2:0]    insert_class,
+  input  logic [19:0]   insert_interval,
+  input  logic          insert_over_reach, // interval' above R
+  input  logic [TB+7:0] insert_target,   // low bits of the target slot A
 
   // RESERVE STAGE
-  output logic          freeze,       // the reserve stage holds an event that cannot place its entry
+  output logic          freeze,
 
   // GRANTS
   output logic          grant_valid,
@@ -26,406 +26,427 @@ module rca_lane_wheel
   input  logic          credit_return
 );
 
-  localparam int SW = TB + 8;              // slot bits kept: wheel index and turn
-  localparam int TURN_SLOTS = 1 << SW;     // 2**(TB+8)
+  localparam int SLOT_BITS = TB + 8;         // wheel index and turn
+  localparam int TURN_SLOTS = 1 << SLOT_BITS;
+  localparam int REACH = ((1 << TB) - 1) * 1024;
 
-  // ---------------------------------------------------------------------------
   // DRAIN POINTER
-  // d_lo is D[TB+7:0]; nd is now - 4*D (mod 2**24), so slot D is due when
-  // nd[23] is clear, and (cur - D) mod 2**22 = nd[23:2].
-  logic [SW-1:0] d_lo;
-  logic [23:0]   nd;
-  logic          due;
-  logic          rd;                       // drain reads slot D this cycle
+  // drain_lag is now - 4 * D, so slot D is due while its sign is clear and
+  // bits 23:2 give cur - D.
+  logic [SLOT_BITS-1:0] drain_slot;          // D[TB+7:0]
+  logic [SLOT_BITS-1:0] drain_slot_next;
+  logic [23:0]          drain_lag;
+  logic                 due;
+  logic                 drain_read;
 
-  assign due = ~nd[23];
+  assign due = ~drain_lag[23];
+  assign drain_slot_next = drain_slot + SLOT_BITS'(1);
 
-  // ---------------------------------------------------------------------------
   // POSITION MASK
   logic [255:0][3:0] mask;
   logic [255:0]      full;
 
   always_comb begin
-    for (int j = 0; j < 256; j++) full[j] = &mask[j];
+    for (int j = 0; j < 256; j++)
+      full[j] = &mask[j];
   end
 
-  // ---------------------------------------------------------------------------
-  // RESERVE STAGE REGISTERS
-  logic          r_ins;
-  logic [LB-1:0] r_local;
-  logic [2:0]    r_class;
-  logic [21:0]   w_lam;     // A - (D + 2) mod 2**22, with D of this cycle
-  logic [SW-1:0] w_a;       // A[TB+7:0]
-  logic [SW-1:0] w_w;       // W[TB+7:0], window start
-  logic [5:0]    w_e;       // W[4:0] + window length
+  // RESERVE STAGE
+  logic                 reserve_insert;
+  logic [LB-1:0]        reserve_local;
+  logic [2:0]           reserve_class;
+  logic [21:0]          window_lead;         // A - (D + 2), with D of this cycle
+  logic [SLOT_BITS-1:0] window_target;       // A[TB+7:0]
+  logic [SLOT_BITS-1:0] window_start;        // W[TB+7:0]
+  logic [5:0]           window_end;          // W[4:0] + window length
 
-  // Window decode from the target and the pointer that will stand in the
-  // reserve cycle. Returns {W[TB+7:0], e}.
-  function automatic logic [SW+5:0] win_decode(input logic [21:0] lam,
-                                               input logic [SW-1:0] a_lo,
-                                               input logic [SW-1:0] dn_lo);
-    logic          ageg;
-    logic [SW-1:0] g_lo, w_lo;
-    logic [5:0]    len;
-    logic [21:0]   room;
-    ageg = ~lam[21];
-    g_lo = dn_lo + SW'(GUARD);
-    w_lo = ageg ? a_lo : g_lo;
-    room = 22'(TURN_SLOTS - GUARD) - lam;
-    if (!ageg) begin
-      len = 6'(WINDOW);
-    end else if (lam >= 22'(TURN_SLOTS - GUARD)) begin
-      len = 6'd0;
-    end else if (room >= 22'(WINDOW)) begin
-      len = 6'(WINDOW);
-    end else begin
-      len = room[5:0];
-    end
-    return {w_lo, 6'({1'b0, w_lo[4:0]} + len)};
+  // Window start and end from the target and the pointer of the reserve cycle
+  function automatic logic [SLOT_BITS+5:0] window_decode(input logic [21:0] lead,
+                                                         input logic [SLOT_BITS-1:0] target,
+                                                         input logic [SLOT_BITS-1:0] drain);
+    logic                 at_target;
+    logic [SLOT_BITS-1:0] start;
+    logic [5:0]           length;
+    logic [21:0]          room;
+    at_target = ~lead[21];
+    start = at_target ? target : drain + SLOT_BITS'(GUARD);
+    room = 22'(TURN_SLOTS - GUARD) - lead;
+    if (!at_target)
+      length = 6'(WINDOW);
+    else if (lead >= 22'(TURN_SLOTS - GUARD))
+      length = 6'd0;
+    else if (room >= 22'(WINDOW))
+      length = 6'(WINDOW);
+    else
+      length = room[5:0];
+    return {start, 6'({1'b0, start[4:0]} + length)};
   endfunction
 
-  // Next values, four ways: hold or new operation, pointer steps or not.
-  logic [21:0]   lam_h1, lam_n0, lam_n1;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]   sum_n0, sum_n1;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SW-1:0] a_new, d_lo1;
-  logic [SW+5:0] dec_h1, dec_n0, dec_n1;
+  // Next window, for a held or a new operation, with or without a pointer step.
+  // A - (D + 2) is bits 23:2 of now_t + min(interval', R) - 4 * D - 8.
+  logic [21:0]          lead_hold;
+  logic [21:0]          lead_new;
+  logic [21:0]          lead_new_step;
+  logic [SLOT_BITS+5:0] decode_hold;
+  logic [SLOT_BITS+5:0] decode_new;
+  logic [SLOT_BITS+5:0] decode_new_step;
 
-  assign d_lo1  = d_lo + SW'(1);
-  assign lam_h1 = w_lam - 22'd1;
-  // A - (D + 2) = (now_t + m - 4*D - 8)[23:2], and one less when D steps.
-  // Only bits 23:2 of the sums are used.
-  assign sum_n0 = nd + {4'd0, t_m} - 24'(4 * GUARD);
-  assign sum_n1 = nd + {4'd0, t_m} - 24'(4 * GUARD + 4);
-  assign lam_n0 = sum_n0[23:2];
-  assign lam_n1 = sum_n1[23:2];
-  assign a_new  = t_a;
-  assign dec_h1 = win_decode(lam_h1, w_a, d_lo1);
-  assign dec_n0 = win_decode(lam_n0, a_new, d_lo);
-  assign dec_n1 = win_decode(lam_n1, a_new, d_lo1);
+  assign lead_hold = window_lead - 22'd1;
+  // Sums with the interval and with R, chosen by the reach compare beside them
+  logic [23:0] lag_new;
+  logic [23:0] lag_new_step;
+
+  assign lag_new = insert_over_reach ? drain_lag + 24'(REACH - 4 * GUARD)
+                                     : drain_lag + {4'd0, insert_interval} - 24'(4 * GUARD);
+  assign lag_new_step = insert_over_reach ? drain_lag + 24'(REACH - 4 * GUARD - 4)
+                                          : drain_lag + {4'd0, insert_interval} - 24'(4 * GUARD + 4);
+  assign lead_new = 22'(lag_new >> 2);
+  assign lead_new_step = 22'(lag_new_step >> 2);
+  assign decode_hold = window_decode(lead_hold, window_target, drain_slot_next);
+  assign decode_new = window_decode(lead_new, insert_target, drain_slot);
+  assign decode_new_step = window_decode(lead_new_step, insert_target, drain_slot_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_ins   <= 1'b0;
-      r_local <= '0;
-      r_class <= '0;
-      w_lam   <= '0;
-      w_a     <= '0;
-      w_w     <= '0;
-      w_e     <= '0;
+      reserve_insert <= 1'b0;
+      reserve_local <= '0;
+      reserve_class <= '0;
+      window_lead <= '0;
+      window_target <= '0;
+      window_start <= '0;
+      window_end <= '0;
     end else if (freeze) begin
-      if (rd) begin
-        w_lam <= lam_h1;
-        {w_w, w_e} <= dec_h1;
+      if (drain_read) begin
+        window_lead <= lead_hold;
+        {window_start, window_end} <= decode_hold;
       end
     end else begin
-      r_ins   <= t_ins;
-      r_local <= t_local;
-      r_class <= t_class;
-      w_a     <= a_new;
-      if (rd) begin
-        w_lam <= lam_n1;
-        {w_w, w_e} <= dec_n1;
+      reserve_insert <= insert;
+      reserve_local <= insert_local;
+      reserve_class <= insert_class;
+      window_target <= insert_target;
+      if (drain_read) begin
+        window_lead <= lead_new_step;
+        {window_start, window_end} <= decode_new_step;
       end else begin
-        w_lam <= lam_n0;
-        {w_w, w_e} <= dec_n0;
+        window_lead <= lead_new;
+        {window_start, window_end} <= decode_new;
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
   // RESERVATION LOOP
-  // The window is W .. W+len-1 (wheel indices, len <= 32): the part from W[4:0]
-  // up in block W[7:5] (A) and the wrapped part below e[4:0] in the next block
-  // (B). The first eligible slot is found in place by a prefix within each
-  // block of 32; block A wins over block B.
-  logic [31:0]       ge_w, lt_e, win_a, win_b;
-  logic [7:0]        blk_a, blk_b;
-  logic [7:0][31:0]  elig, first;
-  logic [7:0]        any_blk;
-  logic              any_a, any_elig;
+  // The window covers W[4:0] and up in block W[7:5] and, where it wraps, the
+  // slots below window_end[4:0] in the next block. A prefix within each block
+  // of 32 finds the first eligible slot, and the first block wins.
+  logic [31:0]       from_start;
+  logic [31:0]       below_end;
+  logic [31:0]       window_first;
+  logic [31:0]       window_second;
+  logic [7:0]        block_first;
+  logic [7:0]        block_second;
+  logic [7:0][31:0]  eligible;
+  logic [7:0][31:0]  first_eligible;
+  logic [7:0]        block_any;
+  logic              first_block_any;
+  logic              any_eligible;
   logic [255:0]      winner;
-  logic [255:0][3:0] low_free, set_bits;
+  logic [255:0][3:0] lowest_free;
+  logic [255:0][3:0] set_bits;
 
-  function automatic logic [31:0] first32(input logic [31:0] v);
-    logic [31:0] q;
-    q = v;
-    q = q | (q << 1);
-    q = q | (q << 2);
-    q = q | (q << 4);
-    q = q | (q << 8);
-    q = q | (q << 16);
-    return v & ~(q << 1);
+  function automatic logic [31:0] first_set(input logic [31:0] value);
+    logic [31:0] below;
+    below = value;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
+    below = below | (below << 16);
+    return value & ~(below << 1);
   endfunction
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      ge_w[i] = 5'(i) >= w_w[4:0];
-      lt_e[i] = 5'(i) < w_e[4:0];
+      from_start[i] = 5'(i) >= window_start[4:0];
+      below_end[i] = 5'(i) < window_end[4:0];
     end
-    win_a = ge_w & ({32{w_e[5]}} | lt_e);
-    win_b = {32{w_e[5]}} & lt_e;
-    blk_a = 8'd1 << w_w[7:5];
-    blk_b = {blk_a[6:0], blk_a[7]};
+    window_first = from_start & ({32{window_end[5]}} | below_end);
+    window_second = {32{window_end[5]}} & below_end;
+    block_first = 8'd1 << window_start[7:5];
+    block_second = {block_first[6:0], block_first[7]};
+
     for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 32; i++) begin
-        elig[b][i] = r_ins & ~full[b*32+i] & ((blk_a[b] & win_a[i]) | (blk_b[b] & win_b[i]));
-      end
-      first[b]   = first32(elig[b]);
-      any_blk[b] = |elig[b];
+      for (int i = 0; i < 32; i++)
+        eligible[b][i] = reserve_insert & ~full[b*32+i]
+                       & ((block_first[b] & window_first[i]) | (block_second[b] & window_second[i]));
+      first_eligible[b] = first_set(eligible[b]);
+      block_any[b] = |eligible[b];
     end
-    any_a    = |(blk_a & any_blk);
-    any_elig = |any_blk;
+    first_block_any = |(block_first & block_any);
+    any_eligible = |block_any;
+
     for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 32; i++) begin
-        winner[b*32+i] = first[b][i] & (blk_a[b] | ~any_a);
-      end
+      for (int i = 0; i < 32; i++)
+        winner[b*32+i] = first_eligible[b][i] & (block_first[b] | ~first_block_any);
     end
+
     for (int j = 0; j < 256; j++) begin
-      low_free[j][0] = ~mask[j][0];
-      low_free[j][1] = mask[j][0] & ~mask[j][1];
-      low_free[j][2] = &mask[j][1:0] & ~mask[j][2];
-      low_free[j][3] = &mask[j][2:0] & ~mask[j][3];
-      set_bits[j]    = {4{winner[j]}} & low_free[j];
+      lowest_free[j][0] = ~mask[j][0];
+      lowest_free[j][1] = mask[j][0] & ~mask[j][1];
+      lowest_free[j][2] = &mask[j][1:0] & ~mask[j][2];
+      lowest_free[j][3] = &mask[j][2:0] & ~mask[j][3];
+      set_bits[j] = {4{winner[j]}} & lowest_free[j];
     end
   end
 
-  assign freeze = r_ins & ~any_elig;
+  assign freeze = reserve_insert & ~any_eligible;
 
-  // Winner index and position, for the insert stage.
-  logic [31:0]   win_pos;
-  logic [3:0]    win_p1h;
-  logic [4:0]    win_j_lo;
-  logic [2:0]    win_j_hi;
-  logic [1:0]    win_p;
-  logic          win_wrap;
-  logic [TB-1:0] win_turn;
+  // Winner slot and position
+  logic [31:0]   winner_column;
+  logic [3:0]    winner_position_select;
+  logic [4:0]    winner_low;
+  logic [2:0]    winner_block;
+  logic [1:0]    winner_position;
+  logic          winner_wraps;
+  logic [TB-1:0] winner_turn;
 
   always_comb begin
-    win_pos = '0;
-    win_p1h = '0;
-    for (int b = 0; b < 8; b++) win_pos = win_pos | (first[b] & {32{blk_a[b] | ~any_a}});
-    for (int j = 0; j < 256; j++) win_p1h = win_p1h | set_bits[j];
-    win_j_lo = '0;
-    for (int i = 0; i < 32; i++) if (win_pos[i]) win_j_lo = win_j_lo | 5'(i);
-    win_p    = {win_p1h[3] | win_p1h[2], win_p1h[3] | win_p1h[1]};
-    win_j_hi = any_a ? w_w[7:5] : w_w[7:5] + 3'd1;
-    win_wrap = ~any_a & (&w_w[7:5]);
-    win_turn = w_w[SW-1:8] + TB'(win_wrap);
+    winner_column = '0;
+    for (int b = 0; b < 8; b++)
+      winner_column = winner_column | (first_eligible[b] & {32{block_first[b] | ~first_block_any}});
+
+    winner_position_select = '0;
+    for (int j = 0; j < 256; j++)
+      winner_position_select = winner_position_select | set_bits[j];
+
+    winner_low = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (winner_column[i])
+        winner_low = winner_low | 5'(i);
+    end
+
+    winner_position = {winner_position_select[3] | winner_position_select[2],
+                       winner_position_select[3] | winner_position_select[1]};
+    winner_block = first_block_any ? window_start[7:5] : window_start[7:5] + 3'd1;
+    winner_wraps = ~first_block_any & (&window_start[7:5]);
+    winner_turn = window_start[SLOT_BITS-1:8] + TB'(winner_wraps);
   end
 
-  // ---------------------------------------------------------------------------
   // INSERT STAGE
-  logic          ins_v;
-  logic [7:0]    ins_j;
-  logic [1:0]    ins_p;
-  logic [15:0]   ins_entry;
+  logic        insert_write;
+  logic [7:0]  insert_index;
+  logic [1:0]  insert_position;
+  logic [15:0] insert_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ins_v     <= 1'b0;
-      ins_j     <= '0;
-      ins_p     <= '0;
-      ins_entry <= '0;
+      insert_write <= 1'b0;
+      insert_index <= '0;
+      insert_position <= '0;
+      insert_entry <= '0;
     end else begin
-      ins_v     <= r_ins & any_elig;
-      ins_j     <= {win_j_hi, win_j_lo};
-      ins_p     <= win_p;
-      ins_entry <= {win_turn, r_class, r_local};
+      insert_write <= reserve_insert & any_eligible;
+      insert_index <= {winner_block, winner_low};
+      insert_position <= winner_position;
+      insert_entry <= {winner_turn, reserve_class, reserve_local};
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // WHEEL MACROS (slot bit 7 selects the macro)
-  //
-  // The guard keeps every write away from the slot that the drain reads, but
-  // not from its wheel word: an entry for a later turn can land in the word
-  // that the drain reads at the edge of the write (slot D + 256t or
-  // D + 1 + 256t). Such a write is held in one pending word write and made at
-  // a later edge, and the drain's word register takes the pending entries of
-  // its word from the pending register (patch) instead of the SRAM. A pending
-  // write goes at the first edge at which its macro's port is free and its
-  // word is not read; a new collision always flushes or merges it, so one
-  // pending word is enough. No macro is ever read and written at one word on
-  // one edge.
-  logic [1:0][63:0] wheel_rdata;
-  logic [7:0]       d8;
-  logic [3:0]       ins_pm;             // position mask of the new insert
-  logic [63:0]      ins_data;
-  logic             ni_coll, ni_wr, pw_same, pw_blk, pw_wr;
-  logic             pw_v;
-  logic [7:0]       pw_j;
-  logic [3:0]       pw_m;
-  logic [63:0]      pw_d;
-  logic [3:0]       pt_m;               // patched positions of the word register
-  logic [63:0]      pt_d;
-  logic [3:0]       ni_mm;              // new insert, merged with a pending write of its word
-  logic [63:0]      ni_md;
-  logic [1:0]       wen;
-  logic [1:0][6:0]  waddr;
-  logic [1:0][63:0] wdata, wmask;
+  // WHEEL MACROS
+  logic [1:0][63:0] wheel_data;
+  logic [7:0]       drain_index;
+  logic [3:0]       insert_mask;
+  logic [63:0]      insert_data;
+  logic             insert_collision;
+  logic             insert_direct;
+  logic             pending_valid;
+  logic [7:0]       pending_index;
+  logic [3:0]       pending_mask;
+  logic [63:0]      pending_data;
+  logic             pending_same;
+  logic             pending_blocked;
+  logic             pending_write;
+  logic [3:0]       merged_mask;           // new entry and a pending write of its word
+  logic [63:0]      merged_data;
+  logic [3:0]       patch_mask;            // positions of the word register taken from the pending write
+  logic [63:0]      patch_data;
+  logic [1:0]       write_enable;
+  logic [1:0][6:0]  write_address;
+  logic [1:0][63:0] write_data;
+  logic [1:0][63:0] write_mask;
 
-  function automatic logic [63:0] expand(input logic [3:0] m);
-    return {{16{m[3]}}, {16{m[2]}}, {16{m[1]}}, {16{m[0]}}};
+  function automatic logic [63:0] expand_mask(input logic [3:0] positions);
+    return {{16{positions[3]}}, {16{positions[2]}}, {16{positions[1]}}, {16{positions[0]}}};
   endfunction
 
-  assign d8       = d_lo[7:0];
-  assign ins_pm   = 4'd1 << ins_p;
-  assign ins_data = {4{ins_entry}} & expand(ins_pm);
-  assign ni_coll  = ins_v & rd & (d8 == ins_j);
-  assign ni_wr    = ins_v & ~ni_coll;
-  assign pw_same  = pw_v & ins_v & (pw_j == ins_j);
-  assign pw_blk   = rd & (d8 == pw_j);
-  assign pw_wr    = pw_v & ~pw_same & ~pw_blk & (~ins_v | ni_coll | (pw_j[7] != ins_j[7]));
-  assign ni_mm    = ins_pm | (pw_same ? pw_m : 4'd0);
-  assign ni_md    = ins_data | (pw_same ? pw_d : 64'd0);
+  assign drain_index = drain_slot[7:0];
+  assign insert_mask = 4'd1 << insert_position;
+  assign insert_data = {4{insert_entry}} & expand_mask(insert_mask);
+
+  // The guard keeps writes off the slot being read but not off its word, which
+  // a slot one or more turns ahead shares. A write that meets the read of its
+  // word is parked in the pending register and the drain takes those entries
+  // from it. The pending write goes at the next edge with its macro's port free
+  // and its word unread, and a new collision merges or flushes it first.
+  assign insert_collision = insert_write & drain_read & (drain_index == insert_index);
+  assign insert_direct = insert_write & ~insert_collision;
+  assign pending_same = pending_valid & insert_write & (pending_index == insert_index);
+  assign pending_blocked = drain_read & (drain_index == pending_index);
+  assign pending_write = pending_valid & ~pending_same & ~pending_blocked
+                       & (~insert_write | insert_collision | (pending_index[7] != insert_index[7]));
+  assign merged_mask = insert_mask | (pending_same ? pending_mask : 4'd0);
+  assign merged_data = insert_data | (pending_same ? pending_data : 64'd0);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      if (ni_wr && ins_j[7] == 1'(k)) begin
-        wen[k]   = 1'b1;
-        waddr[k] = ins_j[6:0];
-        wdata[k] = ni_md;
-        wmask[k] = expand(ni_mm);
+      if (insert_direct && insert_index[7] == 1'(k)) begin
+        write_enable[k] = 1'b1;
+        write_address[k] = insert_index[6:0];
+        write_data[k] = merged_data;
+        write_mask[k] = expand_mask(merged_mask);
       end else begin
-        wen[k]   = pw_wr && pw_j[7] == 1'(k);
-        waddr[k] = pw_j[6:0];
-        wdata[k] = pw_d;
-        wmask[k] = expand(pw_m);
+        write_enable[k] = pending_write && pending_index[7] == 1'(k);
+        write_address[k] = pending_index[6:0];
+        write_data[k] = pending_data;
+        write_mask[k] = expand_mask(pending_mask);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pw_v <= 1'b0;
-      pw_j <= '0;
-      pw_m <= '0;
-      pw_d <= '0;
-      pt_m <= '0;
-      pt_d <= '0;
+      pending_valid <= 1'b0;
+      pending_index <= '0;
+      pending_mask <= '0;
+      pending_data <= '0;
+      patch_mask <= '0;
+      patch_data <= '0;
     end else begin
-      if (ni_coll) begin
-        pw_v <= 1'b1;
-        pw_j <= ins_j;
-        pw_m <= ni_mm;
-        pw_d <= ni_md;
-      end else if (pw_wr || (pw_same && ni_wr)) begin
-        pw_v <= 1'b0;
+      if (insert_collision) begin
+        pending_valid <= 1'b1;
+        pending_index <= insert_index;
+        pending_mask <= merged_mask;
+        pending_data <= merged_data;
+      end else if (pending_write || (pending_same && insert_direct)) begin
+        pending_valid <= 1'b0;
       end
-      if (rd) begin
-        if (ni_coll) begin
-          pt_m <= ni_mm;
-          pt_d <= ni_md;
-        end else if (pw_v && pw_blk) begin
-          pt_m <= pw_m;
-          pt_d <= pw_d;
+
+      if (drain_read) begin
+        if (insert_collision) begin
+          patch_mask <= merged_mask;
+          patch_data <= merged_data;
+        end else if (pending_valid && pending_blocked) begin
+          patch_mask <= pending_mask;
+          patch_data <= pending_data;
         end else begin
-          pt_m <= '0;
+          patch_mask <= '0;
         end
       end
     end
   end
 
+  // Slot bit 7 selects the macro
   for (genvar k = 0; k < 2; k++) begin : g_wheel
     rca_sram_128x64 u_wheel (
       .clk           (clk),
-      .read_enable   (rd && d_lo[7] == 1'(k)),
-      .read_address  (d_lo[6:0]),
-      .read_data     (wheel_rdata[k]),
-      .write_enable  (wen[k]),
-      .write_address (waddr[k]),
-      .write_data    (wdata[k]),
-      .write_mask    (wmask[k])
+      .read_enable   (drain_read && drain_slot[7] == 1'(k)),
+      .read_address  (drain_slot[6:0]),
+      .read_data     (wheel_data[k]),
+      .write_enable  (write_enable[k]),
+      .write_address (write_address[k]),
+      .write_data    (write_data[k]),
+      .write_mask    (write_mask[k])
     );
   end
 
-  // ---------------------------------------------------------------------------
   // DRAIN
-  logic [3:0]    wr_mask;
-  logic [TB-1:0] wr_turn;
-  logic [7:0]    wr_slot;
-  logic [63:0]   wr_word;
-  logic [3:0]    grantable, gnt_1h;
-  logic          gnt, one_grantable;
-  logic [3:0]    credit;
-  logic [15:0]   gnt_entry;
+  logic [3:0]    word_mask;
+  logic [TB-1:0] word_turn;
+  logic [7:0]    word_slot;
+  logic [63:0]   word_data;
+  logic [3:0]    grantable;
+  logic [3:0]    grant_select;
+  logic          single_grantable;
+  logic          grant;
+  logic [3:0]    credits;
+  logic [15:0]   grant_entry;
 
-  assign wr_word = (wheel_rdata[wr_slot[7]] & ~expand(pt_m)) | (pt_d & expand(pt_m));
+  assign word_data = (wheel_data[word_slot[7]] & ~expand_mask(patch_mask)) | (patch_data & expand_mask(patch_mask));
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      grantable[p] = wr_mask[p] & (wr_word[16*p+15 -: TB] == wr_turn);
-    end
-    gnt_1h[0] = grantable[0];
-    gnt_1h[1] = grantable[1] & ~grantable[0];
-    gnt_1h[2] = grantable[2] & ~|grantable[1:0];
-    gnt_1h[3] = grantable[3] & ~|grantable[2:0];
-    one_grantable = (gnt_1h == grantable);
-    gnt = (credit != 4'd0) & |grantable;
-    rd  = due & (~|grantable | (one_grantable & (credit != 4'd0)));
-    gnt_entry = '0;
-    for (int p = 0; p < 4; p++) gnt_entry = gnt_entry | (wr_word[16*p +: 16] & {16{gnt_1h[p]}});
+    for (int p = 0; p < 4; p++)
+      grantable[p] = word_mask[p] & (word_data[16*p+15 -: TB] == word_turn);
+
+    grant_select[0] = grantable[0];
+    grant_select[1] = grantable[1] & ~grantable[0];
+    grant_select[2] = grantable[2] & ~|grantable[1:0];
+    grant_select[3] = grantable[3] & ~|grantable[2:0];
+    single_grantable = (grant_select == grantable);
+    grant = (credits != 4'd0) & |grantable;
+    drain_read = due & (~|grantable | (single_grantable & (credits != 4'd0)));
+
+    grant_entry = '0;
+    for (int p = 0; p < 4; p++)
+      grant_entry = grant_entry | (word_data[16*p +: 16] & {16{grant_select[p]}});
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      d_lo    <= '0;
-      nd      <= '0;
-      wr_mask <= '0;
-      wr_turn <= '0;
-      wr_slot <= '0;
-      credit  <= 4'(GRANT_FIFO_DEPTH);
+      drain_slot <= '0;
+      drain_lag <= '0;
+      word_mask <= '0;
+      word_turn <= '0;
+      word_slot <= '0;
+      credits <= 4'(GRANT_FIFO_DEPTH);
       grant_valid <= 1'b0;
       grant_local <= '0;
       grant_class <= '0;
     end else begin
-      if (rd) begin
-        d_lo    <= d_lo1;
-        nd      <= nd - 24'd3;
-        wr_mask <= mask[d_lo[7:0]];
-        wr_turn <= d_lo[SW-1:8];
-        wr_slot <= d_lo[7:0];
+      if (drain_read) begin
+        drain_slot <= drain_slot_next;
+        drain_lag <= drain_lag - 24'd3;
+        word_mask <= mask[drain_slot[7:0]];
+        word_turn <= drain_slot[SLOT_BITS-1:8];
+        word_slot <= drain_slot[7:0];
       end else begin
-        nd <= nd + 24'd1;
-        if (gnt) wr_mask <= wr_mask & ~gnt_1h;
+        drain_lag <= drain_lag + 24'd1;
+        if (grant)
+          word_mask <= word_mask & ~grant_select;
       end
-      credit      <= credit - 4'(gnt) + 4'(credit_return);
-      grant_valid <= gnt;
-      if (gnt) begin
-        grant_local <= gnt_entry[LB-1:0];
-        grant_class <= gnt_entry[LB+2:LB];
+
+      credits <= credits - 4'(grant) + 4'(credit_return);
+      grant_valid <= grant;
+      if (grant) begin
+        grant_local <= grant_entry[LB-1:0];
+        grant_class <= grant_entry[LB+2:LB];
       end
     end
   end
 
-  // Mask: set by the reservation, cleared by the grant.
+  // Mask set by the reservation, cleared by the grant
   always_ff @(posedge clk) begin
     for (int j = 0; j < 256; j++) begin
-      if (rst) begin
+      if (rst)
         mask[j] <= '0;
-      end else begin
-        mask[j] <= (mask[j] | set_bits[j]) & ~({4{gnt && wr_slot == 8'(j)}} & gnt_1h);
-      end
+      else
+        mask[j] <= (mask[j] | set_bits[j]) & ~({4{grant && word_slot == 8'(j)}} & grant_select);
     end
   end
 
-`ifndef SYNTHESIS
-  // No wheel slot is read at the edge at which it is written.
+  // ASSERTIONS
   a_no_read_write: assert property (@(posedge clk) disable iff (rst)
-    !(rd && wen[d_lo[7]] && waddr[d_lo[7]] == d_lo[6:0]));
-  // At most one pending word write: a collision never meets a pending write
-  // that can neither merge nor go.
+    !(drain_read && write_enable[drain_slot[7]] && write_address[drain_slot[7]] == drain_slot[6:0]));
+
   a_pending_one: assert property (@(posedge clk) disable iff (rst)
-    !(ni_coll && pw_v && !pw_same && !pw_wr));
-  // Credits stay within 0 .. 8.
+    !(insert_collision && pending_valid && !pending_same && !pending_write));
+
   a_credit_max: assert property (@(posedge clk) disable iff (rst)
-    credit <= 4'(GRANT_FIFO_DEPTH));
+    credits <= 4'(GRANT_FIFO_DEPTH));
+
   a_credit_min: assert property (@(posedge clk) disable iff (rst)
-    !(credit == 4'd0 && gnt));
+    !(credits == 4'd0 && grant));
+
   a_credit_over: assert property (@(posedge clk) disable iff (rst)
-    !(credit == 4'(GRANT_FIFO_DEPTH) && credit_return && !gnt));
-`endif
+    !(credits == 4'(GRANT_FIFO_DEPTH) && credit_return && !grant));
 
 endmodule
