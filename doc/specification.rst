@@ -196,7 +196,9 @@ is not read, and the stages before the reserve stage compute nothing new. The
 drain, the queue writes and the grant flags go on.
 
 Every operation's effect is defined as if it were applied at once in its
-update cycle, the last cycle in which it sits in the update stage. The RTL
+update cycle, the last cycle in which it sits in the update stage. An
+operation sees the complete effect of every older one, including the credit
+time that the operation just ahead of it sets in its time cycle. The RTL
 meets this with bypasses: an operation in the data stage takes the word of the
 youngest older operation of the same flow still in the update, time or reserve
 stage in place of the SRAM data. Handle comparisons for the bypass are made in
@@ -236,8 +238,8 @@ it left the data stage.
 5. A raise gives ``cand = base + (base >> UP[c])``, 21 bits. A lower gives
    ``cand = base - (base >> DOWN[c])``.
 6. ``interval' = max(min(max(cand, FLOOR[c]), CEIL[c]), 1)``. The interval is
-   never 0 after an update, so the start substitution in step 4 applies only
-   to a word read from the SRAM and is made in the data stage.
+   never 0 after an update, so an interval of 0 marks a flow that no event
+   has updated yet (a refresh or an inspection keeps it 0).
 7. Stepping B, with ``CTRL.RAISE_HOLD`` set: a raise that finds S.raised set
    is ignored and the interval stays S.interval (after step 4), and an applied
    raise sets raised'. In stepping A, and in stepping B with the enable clear,
@@ -356,8 +358,8 @@ Merge and grant port
 
 Each lane's grant register feeds an 8-entry grant FIFO in the north band above
 the lane, written at the edge after the grant register is loaded. The lane
-starts with 8 credits, spends one for each grant and gets one back two edges
-after the merge pops its FIFO, so no FIFO can overflow.
+starts with 8 credits and spends one for each grant. A pop of its FIFO in
+cycle k returns one credit at edge k+2, so no FIFO can overflow.
 
 In cycle k, when the output queue holds at most one beat, the merge takes the
 heads of the non-empty FIFOs in round-robin order, starting at lane P, up to
@@ -365,7 +367,7 @@ four. Slot i of the beat gets the i-th lane taken. Each grant is formed as
 handle ``local * N + lane``, its class, and the class's ``QUANTUM`` as it
 stands in cycle k. The beat enters the output queue at edge k+1 and P becomes
 the lane after the last one taken. No beat is formed when every FIFO is
-empty.
+empty. P is lane 0 after reset.
 
 The output queue holds two beats. ``gnt_valid`` and ``gnt_grant`` show its
 head, and a beat leaves at an edge at which ``gnt_ready`` is high. Both come
@@ -432,7 +434,8 @@ a reset. The front end takes ``rst_fabric_n`` directly as its synchronous
 reset, so it is out of reset for the first transfer after release.
 
 A second synchronizer on ``clk_fabric`` gives the front end the core's reset
-state. While it shows the core in reset, a new access ends with ERROR, and a
+state. Its flip-flops take no reset, so they follow the core through a
+fabric reset. While it shows the core in reset, a new access ends with ERROR, and a
 pending access is aborted with ERROR and ``req`` is lowered. An access that
 the core performed before the reset is undone by the reset itself, so no
 access is repeated, and none completes with OKAY without being performed.

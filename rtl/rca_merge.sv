@@ -25,11 +25,8 @@ module rca_merge
 
   // ROUND-ROBIN START
   // The start lane P is kept as a thermometer, at_or_after[m] = (m >= P), so
-  // the order of two lanes needs no compare. Bit 0 is always set.
-  logic [NUM_LANES-1:1] start_mask;
+  // the order of two lanes needs no compare.
   logic [NUM_LANES-1:0] at_or_after;
-
-  assign at_or_after = {start_mask, 1'b1};
 
   // RANK IN ROUND-ROBIN ORDER
   logic [RANK_BITS-1:0]                 total;
@@ -85,11 +82,11 @@ module rca_merge
 
   // NEXT START
   // P moves to the lane after the last one taken.
-  logic [NUM_LANES-1:1] next_mask;
+  logic [NUM_LANES-1:0] next_mask;
 
   always_comb begin
     next_mask = '0;
-    for (int m = 1; m < NUM_LANES; m++) begin
+    for (int m = 0; m < NUM_LANES; m++) begin
       for (int j = 0; j < NUM_LANES; j++) begin
         if ((j + 1) % NUM_LANES <= m) begin
           next_mask[m] = next_mask[m] | last[j];
@@ -100,9 +97,9 @@ module rca_merge
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_mask <= '1;
+      at_or_after <= '1;
     end else if (beat_valid[0]) begin
-      start_mask <= next_mask;
+      at_or_after <= next_mask;
     end
   end
 
