@@ -1,0 +1,65 @@
+
+BENCH_DIR ?= build/tb
+BUILD_JOBS ?= 3
+PERIOD_NS ?= 0.8928
+DIAGNOSIS_LANES ?= 0f
+LANES5_FLAGS ?=
+
+RTL_FILES = rtl/rca_pkg.sv $(filter-out rtl/rca_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.v
+BENCH_FILES = model/rca_model.sv tb/tb_ragusa_rca.sv
+TOP = tb_ragusa_rca
+TESTS = workload hot one_lane backpressure wheel handles registers core_reset fabric_reset reset_sweep
+
+VERILATOR_FLAGS = --binary --timing -j $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(TOP) -Irtl
+
+BINARY = $(BENCH_DIR)/obj/V$(TOP)
+LANES5_BINARY = $(BENCH_DIR)/lanes5/obj/V$(TOP)
+
+.PHONY: build compare unordered selfcheck lanes5 lint clean
+
+build: $(BINARY)
+
+$(BINARY): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+
+# every run against the design
+compare: $(BINARY)
+	@for test in $(TESTS); do \
+	  /usr/bin/time -f "$$test %e s" $(BINARY) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.log | tr '\n' ' '` `tail -n 2 $(BENCH_DIR)/$$test.log | tr '\n' ' '`"; \
+	done
+
+# every run with the slots of a beat compared as a set, to look past a slot-order fault
+unordered: $(BINARY)
+	@for test in $(TESTS); do \
+	  $(BINARY) +test=$$test +unordered_beats +lanes=$(DIAGNOSIS_LANES) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.unordered.log 2>&1; \
+	  echo "$$test: `grep -m 3 'BENCH FAIL' $(BENCH_DIR)/$$test.unordered.log | tr '\n' ' '` `tail -n 1 $(BENCH_DIR)/$$test.unordered.log`"; \
+	done
+
+# the model alone, with its own property checks
+selfcheck: $(BINARY)
+	@for test in $(TESTS); do \
+	  $(BINARY) +test=$$test +selfcheck +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.selfcheck.log 2>&1; \
+	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.selfcheck.log | tr '\n' ' '` `tail -n 1 $(BENCH_DIR)/$$test.selfcheck.log`"; \
+	done
+
+# five lanes, to reach the bank select at a lane count that is not a power of two
+$(LANES5_BINARY): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/lanes5
+	sed 's/^  ragusa_rca dut (/  ragusa_rca #(.NUM_LANES(NUM_LANES)) dut (/' tb/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv
+	verilator $(VERILATOR_FLAGS) -GNUM_LANES=5 --Mdir $(BENCH_DIR)/lanes5/obj $(RTL_FILES) \
+	  model/rca_model.sv $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/build.log 2>&1
+
+lanes5: $(LANES5_BINARY)
+	@for test in handles hot registers; do \
+	  $(LANES5_BINARY) +test=$$test $(LANES5_FLAGS) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/lanes5/$$test.log 2>&1; \
+	  echo "lanes5 $$test: `grep -m 2 -E 'BENCH FAIL|RUN ' $(BENCH_DIR)/lanes5/$$test.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/lanes5/$$test.log` pass"; \
+	done
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --timing --top-module rca_model model/rca_model.sv
+
+clean:
+	rm -rf $(BENCH_DIR)
