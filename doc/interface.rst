@@ -193,7 +193,7 @@ ignore writes. A write to a read-only register is ignored and ends with OKAY.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00000446 (N = 6)
+     - 0x00000634 (N = 4)
      - [3:0] lanes N, [7:4] turn bits TB, [11:8] flow-state banks a lane B
    * - 0x008
      - ``CTRL``
@@ -346,8 +346,8 @@ Where requests meet
      - ERROR, nothing written
    * - ``gnt_ready`` low for a long time
      - grants wait in the lane FIFOs and the drains stop; events still enter
-       until the wheel windows fill or an entry would land 16 turns or more
-       past the drain, and then the lane freezes
+       until the wheel windows fill or an entry would land ``2**TB`` turns
+       (8 at four lanes) or more past the drain, and then the lane freezes
    * - a counter clear in the cycle of a count
      - the count of that cycle is kept
 

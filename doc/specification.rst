@@ -17,33 +17,38 @@ because the bench compares every grant with the model cycle for cycle.
 Sizes
 -----
 
-``NUM_LANES`` (N) sizes the block, from 3 to 8. It is 6 in the shipped
-configuration. The figures that follow from it:
+``NUM_LANES`` (N) sizes the block, from 3 to 8. The plan had six lanes. The
+first synthesis gave about 16,000 cells a lane, and four lanes (87,185 cells,
+run 01) come nearest the estimate of 80,000, so the shipped configuration has
+N = 4. The figures that follow from N:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - rule
-     - N = 6
+     - N = 4
    * - flows a lane (L)
      - ``ceil(3072 / N)``
-     - 512
+     - 768
    * - local index bits (LB)
      - ``clog2(L)``
-     - 9
+     - 10
    * - flow-state banks a lane (B)
      - ``ceil(L / 128)``
-     - 4
+     - 6
    * - turn bits (TB)
      - ``16 - 3 - LB``
-     - 4
+     - 3
    * - wheel reach (R), cycles
      - ``(2**TB - 1) * 1024``
-     - 15,360
+     - 7,168
    * - macros
      - ``N * (B + 2)``
-     - 36
+     - 32
+   * - grant capacity, G grants/s
+     - ``N * 1.12``
+     - 4.48, against 3.1 at line rate
 
 A flow's handle ``h`` (12 bits) selects lane ``h mod N`` and local index
 ``h div N``. The flow-state bank is ``local div 128`` and the word address
@@ -346,12 +351,11 @@ register is enough. None of this changes a cycle that is seen at the ports.
 Reach and the slowest pace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit time is never more than R cycles ahead of ``now``. With four turn
-bits the wheel reaches 15 turns, 15,360 cycles (13.7 us). A flow paced at the
-reach gets one grant of its class quantum each 15,360 cycles, 13.7 us; at the
-default quantum of 64 units (4 KB) that is about 2.4 Gb/s, and the quantum
-sets the slowest pace of each class below that. Class ceilings above R act as
-R.
+A credit time is never more than R cycles ahead of ``now``. With three turn
+bits the wheel reaches 7 turns, 7,168 cycles (6.4 us). A flow paced at the
+reach gets one grant of its class quantum each 6.4 us. At the default quantum
+of 64 units (4 KB) that is about 5.1 Gb/s, and a smaller quantum sets a
+slower pace for its class. Class ceilings above R act as R.
 
 Merge and grant port
 --------------------

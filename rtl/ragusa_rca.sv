@@ -1,6 +1,6 @@
 // Receive credit allocator, top level.
 module ragusa_rca #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -2,7 +2,7 @@
 module rca_grant_fifo
   import rca_pkg::*;
 #(
-  parameter  int NUM_LANES = 6,
+  parameter  int NUM_LANES = 4,
   parameter  int LANE = 0,
   localparam int LB = local_bits(NUM_LANES)
 ) (

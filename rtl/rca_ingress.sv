@@ -2,7 +2,7 @@
 module rca_ingress
   import rca_pkg::*;
 #(
-  parameter  int NUM_LANES = 6,
+  parameter  int NUM_LANES = 4,
   localparam int LB = local_bits(NUM_LANES),
   localparam int EVENT_BITS = LB + 16        // {local, class, drop, level}
 ) (

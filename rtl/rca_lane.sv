@@ -2,7 +2,7 @@
 module rca_lane
   import rca_pkg::*;
 #(
-  parameter int NUM_LANES = 6,
+  parameter int NUM_LANES = 4,
   localparam int LB = local_bits(NUM_LANES)
 ) (
   input  logic                  clk,

@@ -2,7 +2,7 @@
 module rca_merge
   import rca_pkg::*;
 #(
-  parameter int NUM_LANES = 6
+  parameter int NUM_LANES = 4
 ) (
   input  logic                          clk,
   input  logic                          rst,

@@ -1,0 +1,6 @@
+run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+01,3096c1e,3,synthesis,-53,,,,,17806,estimate by synthesis
+01,3096c1e,4,synthesis,-57,,,,,20540,estimate by synthesis
+01,3096c1e,5,synthesis,-48,,,,,23657,estimate by synthesis
+01,3096c1e,6,synthesis,-58,,,,,25864,estimate by synthesis
+02,uncommitted,6,placement,0,0,,,,,after repair; -46.1 ps before
