@@ -29,7 +29,7 @@ First round
      - Slot of four cycles, 16-bit entries with turn bits (four at six
        lanes, 15 turns of reach), drain of current-turn entries only, credit
        times limited to the reach.
-     - bench run ``test=reach`` (intervals past one turn and past the reach)
+     - bench run ``test=wheel`` (intervals past one turn and past the reach)
    * - R2
      - The guard taken two stages before the wheel write lets a catching-up
        pointer read a slot while it is written, so a stale entry is granted
@@ -45,7 +45,7 @@ First round
      - high
      - The window of a waiting insert starts each cycle at the later of its
        target and the guarded pointer.
-     - bench run ``test=window``
+     - bench run ``test=wheel``
    * - R4
      - A registered ``fb_ready`` that counts one beat in flight lets four
        events be overwritten; a merge FIFO that stops its lane only when full
@@ -68,7 +68,7 @@ First round
      - high
      - Stepping A carries the bit through the pipeline and the bypass,
        writes it back as read and clears it at each grant.
-     - check of the first synthesized netlist (not run yet)
+     - netlist check of the raised bit at every flow-state macro (run 01, 24 of 24 at four lanes)
    * - R7
      - ``fb_ready`` with a synchronous reset takes a beat as the reset
        clears the port registers; a front end behind a synchronizer answers
@@ -113,7 +113,7 @@ First round
        to five lanes (0 and 2,560 at five lanes).
      - medium
      - Bank = local div 128, address = local mod 128.
-     - bench build at five lanes (``make sim-lanes5``)
+     - bench runs ``hot`` and ``handles`` built at five lanes (``make lanes5``)
    * - R13
      - A 60 ps macro clock offset at SS shrinks to about 35 ps at FF,
        leaving about 15 ps against the 50 ps hold.
@@ -142,7 +142,7 @@ Second round
      - An event schedules only when its flow's credit time is not in a slot
        after the current one, so a flow has at most one entry that is not yet
        due, and a new credit time counts from now.
-     - bench run ``test=hot_flow``
+     - bench run ``test=hot``
    * - S2
      - With the spare bit cleared by a masked write at each grant, a grant's
        clear can be overwritten by an older event's write-back, and a
@@ -176,4 +176,4 @@ Second round
        its credit time and was granted 15 turns late.
      - high
      - The entry stores the turn of the slot it actually takes.
-     - bench runs ``test=window`` and ``test=reach``
+     - bench run ``test=wheel``
