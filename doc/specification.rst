@@ -269,7 +269,11 @@ Refresh and inspection
 
 A refresh is requested in each cycle in which ``now[11:0] = 0`` and
 initialization is done, and the read stage takes it in that cycle unless the
-pipeline is frozen. Inspections wait until initialization is done. It targets the lane's refresh index, which starts at 0
+pipeline is frozen. A request that comes while another still waits behind a
+freeze is merged into it, so a freeze of more than 4,096 cycles delays the
+refresh round. The bound on stored times below then holds only while the
+frozen cycles of one round stay under about 2**22, which only a grant port
+held back for milliseconds can break. Inspections wait until initialization is done. It targets the lane's refresh index, which starts at 0
 and steps by one each refresh, wrapping at L. In its time cycle it sets
 ``T' = now_t`` when ``T_s`` is not after the current slot, and changes nothing
 else. Every flow is refreshed once in each ``L * 4096`` cycles (at most 2**22),

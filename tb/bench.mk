@@ -10,46 +10,46 @@ BENCH_FILES = model/rca_model.sv tb/tb_ragusa_rca.sv
 TOP = tb_ragusa_rca
 TESTS = workload hot one_lane backpressure wheel handles registers core_reset fabric_reset reset_sweep
 
-VERILATOR_FLAGS = --binary --timing -j $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+SIM_FLAGS = --binary --timing -j $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --top-module $(TOP) -Irtl
 
 BINARY = $(BENCH_DIR)/obj/V$(TOP)
 LANES5_BINARY = $(BENCH_DIR)/lanes5/obj/V$(TOP)
 
-.PHONY: build compare unordered selfcheck lanes5 lint clean
+.PHONY: build compare unordered selfcheck lanes5 four_state lint clean
 
 build: $(BINARY)
 
 $(BINARY): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
-	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	$(SIM_VERILATE) $(SIM_FLAGS) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
 
 # every run against the design
 compare: $(BINARY)
 	@for test in $(TESTS); do \
 	  /usr/bin/time -f "$$test %e s" $(BINARY) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
-	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.log | tr '\n' ' '` `tail -n 2 $(BENCH_DIR)/$$test.log | tr '\n' ' '`"; \
+	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.log | tr '\n' ' '` `grep -E 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.log | tail -n 1` `tail -n 1 $(BENCH_DIR)/$$test.log`"; \
 	done
 
 # every run with the slots of a beat compared as a set, to look past a slot-order fault
 unordered: $(BINARY)
 	@for test in $(TESTS); do \
 	  $(BINARY) +test=$$test +unordered_beats +lanes=$(DIAGNOSIS_LANES) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.unordered.log 2>&1; \
-	  echo "$$test: `grep -m 3 'BENCH FAIL' $(BENCH_DIR)/$$test.unordered.log | tr '\n' ' '` `tail -n 1 $(BENCH_DIR)/$$test.unordered.log`"; \
+	  echo "$$test: `grep -m 3 'BENCH FAIL' $(BENCH_DIR)/$$test.unordered.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/$$test.unordered.log` pass"; \
 	done
 
 # the model alone, with its own property checks
 selfcheck: $(BINARY)
 	@for test in $(TESTS); do \
 	  $(BINARY) +test=$$test +selfcheck +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.selfcheck.log 2>&1; \
-	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.selfcheck.log | tr '\n' ' '` `tail -n 1 $(BENCH_DIR)/$$test.selfcheck.log`"; \
+	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.selfcheck.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/$$test.selfcheck.log` pass"; \
 	done
 
 # five lanes, to reach the bank select at a lane count that is not a power of two
 $(LANES5_BINARY): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/lanes5
 	sed 's/^  ragusa_rca dut (/  ragusa_rca #(.NUM_LANES(NUM_LANES)) dut (/' tb/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv
-	verilator $(VERILATOR_FLAGS) -GNUM_LANES=5 --Mdir $(BENCH_DIR)/lanes5/obj $(RTL_FILES) \
+	$(SIM_VERILATE) $(SIM_FLAGS) -GNUM_LANES=5 --Mdir $(BENCH_DIR)/lanes5/obj $(RTL_FILES) \
 	  model/rca_model.sv $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/build.log 2>&1
 
 lanes5: $(LANES5_BINARY)
@@ -58,8 +58,14 @@ lanes5: $(LANES5_BINARY)
 	  echo "lanes5 $$test: `grep -m 2 -E 'BENCH FAIL|RUN ' $(BENCH_DIR)/lanes5/$$test.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/lanes5/$$test.log` pass"; \
 	done
 
+# the design from an unknown start, in four states; a netlist goes in FOUR_STATE_FILES
+FOUR_STATE_FILES ?= $(RTL_FILES)
+
+four_state:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" tests/four_state.sh $(BENCH_DIR)/four_state $(FOUR_STATE_FILES)
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --timing --top-module rca_model model/rca_model.sv
+	$(SIM_VERILATE) --lint-only -Wall -Wno-DECLFILENAME -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --timing --top-module rca_model model/rca_model.sv
 
 clean:
 	rm -rf $(BENCH_DIR)
