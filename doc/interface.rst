@@ -275,8 +275,8 @@ ignore writes. A write to a read-only register is ignored and ends with OKAY.
 c is the class, 0 to 7. Every other offset is unmapped.
 
 The counters count in the core: ``EVENTS`` and ``DROPPED`` at the edge after
-the beat sits in the port registers, ``GRANTS`` at the edge at which a beat
-leaves. A clear and a count in the same cycle leave the count of that cycle.
+the beat sits in the port registers, ``GRANTS`` at the edge after the one at
+which a beat leaves. A clear and a count in the same cycle leave the count of that cycle.
 
 Inspection
 ~~~~~~~~~~

@@ -60,17 +60,22 @@ module rca_grant_port (
   end
 
   // GRANT COUNTER
+  // The beat that left is counted one edge later, so that gnt_ready, which
+  // arrives late, only loads a register here and never reaches the adder.
   logic [31:0] grants_base;
   logic [2:0]  beat_size;
+  logic [2:0]  left_size;
 
   assign grants_base = grants_clear ? 32'd0 : grants;
   assign beat_size = 3'(gnt_valid[0]) + 3'(gnt_valid[1]) + 3'(gnt_valid[2]) + 3'(gnt_valid[3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      left_size <= '0;
       grants <= '0;
     end else begin
-      grants <= leave ? grants_base + 32'(beat_size) : grants_base;
+      left_size <= leave ? beat_size : 3'd0;
+      grants <= grants_base + 32'(left_size);
     end
   end
 
