@@ -44,3 +44,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# PORT BUDGETS OUTSIDE THE LOCKED ONES
+# The fabric reset is released synchronously to clk_fabric, so it has the AHB
+# budget. Scan ports have a fifth of their clock's period on each side. In
+# shift mode the functional budgets stand unchanged.
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "occ_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "gnt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]

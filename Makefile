@@ -1,0 +1,9 @@
+PROJECT_ROOT := $(CURDIR)
+export PROJECT_ROOT
+
+.PHONY: all
+all: finish
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk

@@ -1,0 +1,17 @@
+# CLOCKS
+set core_period 892.8
+set fabric_period 2500.0
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# TEST CONTROLS
+# Layout leaves scan_en and scan_mode free, so that the shift paths get hold
+# repair and scan_en gets a buffer tree. Sign-off fixes them per mode.
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,94 @@
+# DESIGN
+export DESIGN_NAME = ragusa_rca
+export DESIGN_NICKNAME = ragusa_rca
+export PLATFORM = asap7
+export NUM_LANES ?= 6
+export ASAP7_USE_VT = LVT SLVT
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/layout.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# CORNERS
+# The RVT buffers are read only for the port driver of the constraints.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
+export CORNER = WC
+
+# FLOORPLAN
+# Outline from the first synthesis at 62% of the core (cells and macros), 2:1.
+export DIE_AREA ?= 0 0 288.0 144.0
+export CORE_AREA ?= 1.08 1.08 286.92 142.92
+export WEST_COLUMN_WIDTH ?= 16.0
+export NORTH_BAND_HEIGHT ?= 24.0
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export WEST_PIN_LAYER = M4
+export NORTH_PIN_LAYER = M5
+
+# MACROS
+export LANE_MACRO_MASTER = fakeregfile_128x64
+export LANE_REGEX ?= lane[^0-9]*([0-9]+)
+export WHEEL_REGEX ?= wheel[^0-9]*([0-9]+)
+export BANK_REGEX ?= bank[^0-9]*([0-9]+)
+export MACRO_COLUMN_SIZE = 3
+export MACRO_BACK_GAP = 0.864
+# Horizontal wires cross a lane's macro columns in the channels between the
+# stacked macros (M2 and M4), not only on M6 above them.
+export MACRO_STACK_GAP = 3.24
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 15
+export SCAN_SYNC_FIRST_REGEX ?= sync.*stage1
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.70
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export REPAIR_EFFORT = high
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/effort.tcl
+
+# CLOCK TREE
+# Both clocks get a tree of BUFx12f from the west-edge pins, estimated and
+# routed on M5 and above. The skew bound keeps the port registers near the
+# mean arrival that their budgets count from.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 50
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_TRUNK_SLEW = 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export SRAM_CLOCK_PINS = rclk wclk
+export SRAM_CLOCK_OFFSET_MAX = 60
+export SRAM_CLOCK_REACH = 30
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 15
+export SRAM_CLOCK_BUFFER_GAP = 2.5
+export PORT_REGISTER_LEAD = 12
+export PORT_REGISTER_DELAY_CELL = BUFx2_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+# Setup repair keeps 10 ps in hand for what detailed routing adds.
+export SETUP_SLACK_MARGIN = 10
+export CTS_SNAPSHOTS = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/effort.tcl
+export SKIP_REPORT_METRICS ?= 0
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl

@@ -1,0 +1,67 @@
+# LANE STRIPS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set lanes $::env(NUM_LANES)
+set strip_first [expr {$core_left + $::env(WEST_COLUMN_WIDTH)}]
+set strip_width [expr {($core_right - $strip_first) / $lanes}]
+
+proc snap {value pitch} {
+  expr {round($value / $pitch) * $pitch}
+}
+
+# MACROS BY LANE
+# Flow-state banks come first in each lane, wheel halves after them.
+set lane_macros [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne $::env(LANE_MACRO_MASTER)} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $::env(LANE_REGEX) $name -> lane]} {
+    utl::error FLW 901 "macro $name matches no lane"
+  }
+  if {[regexp $::env(WHEEL_REGEX) $name -> index]} {
+    set key [expr {100 + $index}]
+  } elseif {[regexp $::env(BANK_REGEX) $name -> index]} {
+    set key $index
+  } else {
+    utl::error FLW 902 "macro $name is neither a flow-state bank nor a wheel half"
+  }
+  dict lappend lane_macros $lane [list $key $inst]
+}
+
+# COLUMNS
+# Each lane has a column at each side of its strip. The west column is
+# mirrored so its pin edge faces east into the lane, and the east column keeps
+# R0 so its pins face west, which puts neighbouring lanes' columns back to back.
+set column_size $::env(MACRO_COLUMN_SIZE)
+dict for {lane entries} $lane_macros {
+  set ordered [lsort -integer -index 0 $entries]
+  set strip_left [expr {$strip_first + $lane * $strip_width}]
+  set strip_right [expr {$strip_left + $strip_width}]
+  set position 0
+  foreach entry $ordered {
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set column [expr {$position / $column_size}]
+    set row [expr {$position % $column_size}]
+    if {$column == 0} {
+      set x [snap [expr {$strip_left + $::env(MACRO_BACK_GAP) / 2.0}] 0.054]
+      set orient MY
+    } else {
+      # An R0 column has its pins in the macro's first 24 nm. The router
+      # reaches them cleanly from the M5 tracks 18 nm outside that edge and
+      # 30 nm inside it, which holds every 0.432 um on the site grid.
+      set x [expr {$core_left + 0.054 + floor(($strip_right - $width - $::env(MACRO_BACK_GAP) / 2.0 - $core_left - 0.054) / 0.432) * 0.432}]
+      set orient R0
+    }
+    set y [expr {$core_bottom + $row * (ceil($height / 0.27) * 0.27 + $::env(MACRO_STACK_GAP))}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    incr position
+  }
+}
