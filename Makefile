@@ -6,4 +6,10 @@ all: finish
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include tb/bench.mk
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

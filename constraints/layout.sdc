@@ -15,3 +15,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 # repair and scan_en gets a buffer tree. Sign-off fixes them per mode.
 
 source [file join [file dirname [info script]] common.sdc]
+
+# INTERVAL LOOP
+# Paths into each lane's interval register are held 60 ps inside the core
+# period. The margin is reserved for the stepping B gate on the raise select,
+# which is added to this loop later without a new floorplan.
+set_max_delay [expr {$core_period - 60.0}] -to [get_cells {lane*.u_lane.time_interval*}]

@@ -2,7 +2,7 @@
 export DESIGN_NAME = ragusa_rca
 export DESIGN_NICKNAME = ragusa_rca
 export PLATFORM = asap7
-export NUM_LANES ?= 6
+export NUM_LANES ?= 4
 export ASAP7_USE_VT = LVT SLVT
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/layout.sdc
@@ -19,11 +19,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 export CORNER = WC
 
 # FLOORPLAN
-# Outline from the first synthesis at 62% of the core (cells and macros), 2:1.
-export DIE_AREA ?= 0 0 288.0 144.0
-export CORE_AREA ?= 1.08 1.08 286.92 142.92
+# Outline from the four-lane synthesis at 62% of the core (cells and macros),
+# 2:1. Lane strips share the core east of the west column.
+export DIE_AREA ?= 0 0 260.0 130.0
+export CORE_AREA ?= 1.08 1.08 258.92 128.92
 export WEST_COLUMN_WIDTH ?= 16.0
-export NORTH_BAND_HEIGHT ?= 24.0
+export NORTH_BAND_HEIGHT ?= 19.2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export WEST_PIN_LAYER = M4
 export NORTH_PIN_LAYER = M5
@@ -33,6 +34,7 @@ export LANE_MACRO_MASTER = fakeregfile_128x64
 export LANE_REGEX ?= lane[^0-9]*([0-9]+)
 export WHEEL_REGEX ?= wheel[^0-9]*([0-9]+)
 export BANK_REGEX ?= bank[^0-9]*([0-9]+)
+export MACROS_PER_LANE = 8
 export MACRO_COLUMN_SIZE = 3
 export MACRO_BACK_GAP = 0.864
 # Horizontal wires cross a lane's macro columns in the channels between the
@@ -70,10 +72,13 @@ export CTS_TRUNK_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SRAM_CLOCK_PINS = rclk wclk
-export SRAM_CLOCK_OFFSET_MAX = 60
-export SRAM_CLOCK_REACH = 30
+export SRAM_CLOCK_OFFSET_TARGET = 70
+export SRAM_CLOCK_OFFSET_TOLERANCE = 10
+export SRAM_CLOCK_OFFSET_MAX = 90
+export SRAM_CLOCK_REACH = 45
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER_DELAY = 15
+export SRAM_CLOCK_BUFFER_DELAY = 20
+export SRAM_CLOCK_WIRE_DELAY = 0.2
 export SRAM_CLOCK_BUFFER_GAP = 2.5
 export PORT_REGISTER_LEAD = 12
 export PORT_REGISTER_DELAY_CELL = BUFx2_ASAP7_75t_L

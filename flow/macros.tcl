@@ -33,9 +33,19 @@ foreach inst [$block getInsts] {
 }
 
 # COLUMNS
-# Each lane has a column at each side of its strip. The west column is
-# mirrored so its pin edge faces east into the lane, and the east column keeps
-# R0 so its pins face west, which puts neighbouring lanes' columns back to back.
+# A lane has three columns: banks 0 to 2 at the west side of its strip, banks
+# 3 to 5 at the east side and the two wheel halves in the middle, from the
+# core's south edge. The west column is mirrored so its pin edge faces east
+# into the lane, and the others keep R0 so their pins face west, which puts
+# neighbouring lanes' columns back to back.
+proc grid_x {x} {
+  # An R0 column has its pins in the macro's first 24 nm. The router reaches
+  # them cleanly from the M5 tracks 18 nm outside that edge and 30 nm inside
+  # it, which holds every 0.432 um on the site grid.
+  global core_left
+  expr {$core_left + 0.054 + floor(($x - $core_left - 0.054) / 0.432) * 0.432}
+}
+
 set column_size $::env(MACRO_COLUMN_SIZE)
 dict for {lane entries} $lane_macros {
   set ordered [lsort -integer -index 0 $entries]
@@ -49,15 +59,21 @@ dict for {lane entries} $lane_macros {
     set height [ord::dbu_to_microns [$master getHeight]]
     set column [expr {$position / $column_size}]
     set row [expr {$position % $column_size}]
-    if {$column == 0} {
-      set x [snap [expr {$strip_left + $::env(MACRO_BACK_GAP) / 2.0}] 0.054]
-      set orient MY
-    } else {
-      # An R0 column has its pins in the macro's first 24 nm. The router
-      # reaches them cleanly from the M5 tracks 18 nm outside that edge and
-      # 30 nm inside it, which holds every 0.432 um on the site grid.
-      set x [expr {$core_left + 0.054 + floor(($strip_right - $width - $::env(MACRO_BACK_GAP) / 2.0 - $core_left - 0.054) / 0.432) * 0.432}]
-      set orient R0
+    switch -- $column {
+      0 {
+        set x [snap [expr {$strip_left + $::env(MACRO_BACK_GAP) / 2.0}] 0.054]
+        set orient MY
+      }
+      1 {
+        set x [grid_x [expr {$strip_right - $width - $::env(MACRO_BACK_GAP) / 2.0}]]
+        set orient R0
+      }
+      default {
+        # The middle column stands a grid step east of the strip's centre,
+        # so that its west pin edge faces the wider part of the lane.
+        set x [grid_x [expr {$strip_left + ($strip_width - $width) / 2.0 + 0.432}]]
+        set orient R0
+      }
     }
     set y [expr {$core_bottom + $row * (ceil($height / 0.27) * 0.27 + $::env(MACRO_STACK_GAP))}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -65,3 +81,4 @@ dict for {lane entries} $lane_macros {
     incr position
   }
 }
+

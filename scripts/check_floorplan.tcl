@@ -26,7 +26,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach name {NUM_LANES WEST_COLUMN_WIDTH MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_REGEX LANE_MACRO_MASTER SCAN_SYNC_FIRST_REGEX} {
+foreach name {NUM_LANES MACROS_PER_LANE WEST_COLUMN_WIDTH MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER LANE_REGEX LANE_MACRO_MASTER SCAN_SYNC_FIRST_REGEX} {
   if {![dict exists $settings $name]} {
     fail "flow setting $name is missing"
     dict set settings $name 0
@@ -38,14 +38,24 @@ if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_RO
   fail "signal layers are [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
 }
 set top_level [[[$block getTech] findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] routes on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      fail "net [$net getName] routes on [$layer getName]"
       break
     }
   }
@@ -65,7 +75,8 @@ foreach inst [$block getInsts] {
   } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     lappend cells $inst
   }
-  if {![string match FILLER* [$master getName]]} {
+  # Fill and decap cells of the finish stage are not counted.
+  if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -82,7 +93,7 @@ if {$utilization < 55.0 || $utilization > $util_max} {
 set lanes [dict get $settings NUM_LANES]
 set strip_first [expr {[um [$core xMin]] + [dict get $settings WEST_COLUMN_WIDTH]}]
 set strip_width [expr {([um [$core xMax]] - $strip_first) / $lanes}]
-set expected_macros [expr {$lanes * 6}]
+set expected_macros [expr {$lanes * [dict get $settings MACROS_PER_LANE]}]
 if {[llength $macros] != $expected_macros} {
   fail "[llength $macros] macros, expected $expected_macros"
 }
@@ -227,7 +238,8 @@ proc clock_root {net} {
   return ""
 }
 
-# Shift paths may pass port buffers and the inverter pairs of repair.
+# Shift paths may pass port buffers and the inverter pairs of repair, which
+# can be clock inverters.
 proc shift_loads {net} {
   set found {}
   set pending [list $net]
@@ -245,7 +257,7 @@ proc shift_loads {net} {
       set master [[$iterm getInst] getMaster]
       if {$name eq "SI"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]

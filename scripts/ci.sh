@@ -27,7 +27,7 @@ step() {
 step signoff_function signoff run signoff/ragusa_rca.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # LAYOUT
-step flow make route
+step flow make finish def_3_place
 step early signoff run signoff/ragusa_rca.toml --early build/flow/results/asap7/ragusa_rca/base/3_place.def --out build/signoff_early
 step floorplan make check_3_place
 step routed make check_routed

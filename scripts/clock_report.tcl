@@ -12,6 +12,15 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# SHIFT-MODE ARRIVALS
+# The timer passes no edge through a clock gate whose test pin is held at 1,
+# and shift mode holds scan_en there on every gate. scan_en is released for
+# this report, which leaves the tree's cells and wires as they are, so the
+# gates pass the edge with the same delays. Slew limits still apply.
+if {$::env(MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 sta::worst_slack_cmd max
 
 set block [ord::get_db_block]

@@ -1,0 +1,205 @@
+include $(PROJECT_ROOT)/tools/checks.mk
+
+HANDOFF = $(PROJECT_ROOT)/build/handoff
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/ragusa_rca/$(FLOW_VARIANT)
+FINAL_NETLIST = $(RESULTS)/6_final.v
+comma := ,
+space := $(subst ,, )
+
+# EQUIVALENCE
+# Both netlists of the layout are proved against the RTL: the synthesized one
+# that the layout starts from, then the scan-stitched final one. The checker
+# refuses paths through links and inputs in its working folder, so it runs in
+# the real folder with its inputs one level below.
+EQ_DIR = $(HANDOFF)/equivalence
+EQ_LIBS = $(call corner_libs,slow)
+EQ_LIB_LIST = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
+
+.PHONY: equivalence equivalence_synth equivalence_final
+equivalence: equivalence_synth equivalence_final
+
+$(EQ_DIR)/hints/hints.lec: $(RTL_FILES) constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT) tools/synth_hints.tcl
+	rm -rf $(EQ_DIR)/hints $(EQ_DIR)/stages
+	mkdir -p $(EQ_DIR)
+	$(EQ_SYNTH_CMD) $(EQ_DIR) $(EQ_DIR)/synth.v $(PROJECT_ROOT)/constraints/func.sdc $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) \
+	  > $(EQ_DIR)/synthesis.log 2>&1 || (tail -20 $(EQ_DIR)/synthesis.log; exit 1)
+
+$(EQ_DIR)/ref/ref.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(EQ_REF_CMD) $(addprefix $(EQ_LIB_FLAG) ,$(EQ_LIBS)) --findings $(EQ_DIR)/ref/findings.txt -o $@ \
+	  $(addprefix $(PROJECT_ROOT)/,$(filter-out macros/%,$(RTL_FILES))) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
+
+# The hints describe the netlist of this RTL. A layout from older RTL still
+# runs, and the proof is expected to fail.
+define prove
+	mkdir -p $(EQ_DIR)/net
+	cmp -s $(EQ_DIR)/synth.v $(RESULTS)/1_2_yosys.v || echo "note: the layout did not start from the netlist of this RTL"
+	python3 scripts/drop_ports.py $(2) $(EQ_DIR)/net/$(1).v scan_out
+	sed -e 's|@NETLIST@|$(1).v|' -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e 's|@THREADS@|$(EQ_THREADS)|' \
+	  -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@NAME@|$(1)|' $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/$(1).yaml
+	@cd -P $(EQ_DIR) && start=`date +%s` && status=0 && \
+	  { $(EQ_RUN) $(1).yaml > $(1).out 2>&1 || status=$$?; } && \
+	  grep -h 'Verdict' $(1).out | tail -n 1 | sed 's/^.*Verdict: //' | cut -c1-240; \
+	  echo "equivalence $(1): exit $$status after $$((`date +%s` - start)) s"; \
+	  [ $$status -eq 0 ]
+endef
+
+equivalence_synth: $(EQ_DIR)/hints/hints.lec $(EQ_DIR)/ref/ref.v
+	$(call prove,synth,$(RESULTS)/1_2_yosys.v)
+
+equivalence_final: $(EQ_DIR)/hints/hints.lec $(EQ_DIR)/ref/ref.v
+	$(call prove,final,$(FINAL_NETLIST))
+
+# CELL MODELS
+# The kit models only its RVT cells. The LVT and SLVT cells of the netlist
+# get renamed copies, and the SLVT copies leave out the primitives that the
+# LVT copies already declare.
+MODEL_DIR = $(HANDOFF)/models
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+$(MODEL_DIR)/cells.f: $(CELL_MODELS)
+	rm -rf $(MODEL_DIR)
+	mkdir -p $(MODEL_DIR)
+	for model in $(CELL_MODELS); do \
+	  name=`basename $$model .v`; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(MODEL_DIR)/$${name}_L.v; \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(MODEL_DIR)/$${name}_SL.v; \
+	  echo $(MODEL_DIR)/$${name}_L.v $(MODEL_DIR)/$${name}_SL.v >> $@.tmp; \
+	done
+	echo $(PROJECT_ROOT)/macros/fakeregfile_128x64.v >> $@.tmp
+	tr ' ' '\n' < $@.tmp > $@
+	rm $@.tmp
+
+# SCAN SHIFT
+# Chain lengths are those that the stitch reported, and the netlist is traced
+# to confirm them before every chain is shifted through in simulation.
+SCAN_DIR = $(HANDOFF)/scan_shift
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+STITCH_LOG ?= $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+
+.PHONY: scan_shift
+scan_shift: $(MODEL_DIR)/cells.f
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.f
+	cp $(MODEL_DIR)/cells.f $(SCAN_DIR)/files.f
+	printf '%s\n' $(SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan_shift_tb.sv >> $(SCAN_DIR)/files.f
+	@status=0; \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(STITCH_LOG) $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
+	grep -v '^ok' $(SCAN_DIR)/chains.log; \
+	touch $(SCAN_DIR)/chains.f; \
+	$(SIM_GATES) -f $(SCAN_DIR)/files.f --top scan_shift_tb `cat $(SCAN_DIR)/chains.f` > $(SCAN_DIR)/run.log 2>&1 || status=1; \
+	grep -E '^chain|SCAN' $(SCAN_DIR)/run.log; \
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log || status=1; \
+	exit $$status
+
+# FOUR-STATE START OF THE FINAL NETLIST
+.PHONY: four_state_final
+four_state_final: $(MODEL_DIR)/cells.f
+	$(MAKE) --no-print-directory four_state BENCH_DIR=$(HANDOFF)/bench SIM_FOUR_STATE='$(SIM_GATES_FOUR_STATE)' \
+	  FOUR_STATE_FILES="`tr '\n' ' ' < $(MODEL_DIR)/cells.f` $(FINAL_NETLIST)"
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own corner, so that the fast
+# view gets the fast clock to output. The constraints lose their port driving
+# cell, which the timer would count into every arc of the model.
+VIEWS_DIR = $(PROJECT_ROOT)/build/views
+VIEWS_WORK = $(HANDOFF)/views
+VIEW_CORNER_ss = slow
+VIEW_CORNER_tt = typ
+VIEW_CORNER_ff = fast
+VIEWS = $(addprefix $(VIEWS_DIR)/ragusa_rca,.gds .lef .v _ss.lib _tt.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+
+.PHONY: views
+views: $(VIEWS)
+	ls -l $(VIEWS)
+
+$(VIEWS_WORK)/sdc/common.sdc: constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(dir $@)
+	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/ragusa_rca_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_WORK)/sdc/func.sdc \
+	  LIBS='$(call corner_libs,$(VIEW_CORNER_$*))' LIBERTY=$@ LIBRARY_NAME=ragusa_rca_$* \
+	  $(if $(filter ss,$*),LEF=$(VIEWS_DIR)/ragusa_rca.lef SDC_OUT=$(VIEWS_DIR)/ragusa_rca_func.sdc) \
+	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/$*.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/$*.log | head; exit 1)
+	test -s $@
+
+$(VIEWS_DIR)/ragusa_rca.lef $(VIEWS_DIR)/ragusa_rca_func.sdc: $(VIEWS_DIR)/ragusa_rca_ss.lib
+	test -s $@
+
+$(VIEWS_DIR)/ragusa_rca_shift.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_WORK)/sdc/shift.sdc \
+	  LIBS='$(call corner_libs,slow)' SDC_OUT=$@ \
+	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/shift.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/shift.log | head; exit 1)
+	test -s $@
+
+$(VIEWS_DIR)/ragusa_rca.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/ragusa_rca.v: $(FINAL_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The kit has one set of extraction rules, so the slow and fast views carry
+# the same extraction.
+$(VIEWS_DIR)/ragusa_rca_ss.spef $(VIEWS_DIR)/ragusa_rca_ff.spef: $(RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# OWN CHECKS
+# What the requirements ask for and the sign-off run does not measure.
+SLVT_SHARE_MAX = 35
+START_UTILIZATION = 62
+START_UTILIZATION_TOLERANCE = 1
+
+.PHONY: check_spare_bit check_routed check_slvt check_utilization check_insert_latency check_placed check_final
+check_spare_bit:
+	python3 scripts/check_spare_bit.py $(NETLIST)
+
+check_routed:
+	python3 scripts/check_routed.py $(FLOW_LOGS) $(RESULTS)/6_final.def signoff/pending $(PLATFORM_LEFS)
+
+check_slvt:
+	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(SLVT_SHARE_MAX)
+
+check_utilization:
+	mkdir -p $(HANDOFF)
+	DB=$(RESULTS)/2_1_floorplan.odb TARGET=$(START_UTILIZATION) TOLERANCE=$(START_UTILIZATION_TOLERANCE) \
+	  $(LAYOUT_BATCH) scripts/check_utilization.tcl > $(HANDOFF)/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|utilization|cells|macros|core)' $(HANDOFF)/utilization.log; exit $$status
+
+check_insert_latency:
+	SIM_ASSERT_BUILD='$(SIM_ASSERT_BUILD)' scripts/check_insert_latency.sh $(HANDOFF)/insert_latency $(RTL_FILES)
+
+check_placed:
+	$(MAKE) --no-print-directory def_3_place
+	$(MAKE) --no-print-directory check_3_place
+
+check_final:
+	$(MAKE) --no-print-directory check_6_final
+
+# SIGN-OFF
+# signoff-own runs the project's checks on the results as they stand, and
+# signoff rebuilds everything to GDS first and adds the sign-off run, whose
+# verdict must be SIGNOFF PASS.
+SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff_full
+OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
+  floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
+  slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency
+
+.PHONY: signoff signoff-own signoff_run
+signoff-own:
+	scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS)
+
+signoff_run:
+	signoff run signoff/ragusa_rca.toml --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
+	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	mkdir -p $(HANDOFF)
+	scripts/run_steps.sh $(HANDOFF)/steps flow=finish signoff_run=signoff_run $(OWN_STEPS)
