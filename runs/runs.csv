@@ -5,3 +5,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01,3096c1e,6,synthesis,-58,,,,,25864,estimate by synthesis
 02,uncommitted,6,placement,0,0,,,,,after repair; -46.1 ps before
 03,19ed917,6,final,-18.5,-42,6.5,0,0,,sign-off SS setup -21.9 ps on gnt_ready
+04,3914c61,4,placement,50.7,0,,0.0999,,,layout flow of 7e88a61
+04,3914c61,4,final,26.4,0,7.9,3 edges,0,,sign-off timing: setup +34.5 ps, hold +8.0 ps
