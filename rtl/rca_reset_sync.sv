@@ -8,6 +8,11 @@ module rca_reset_sync (
 
   logic stage1;
   logic stage2;
+  // The raw reset passes only through this gate, which the functional mode's
+  // scan_mode = 0 holds at 0. Kept apart, so that synthesis does not fold the
+  // raw reset into the choice below, where a constant scan_mode would no
+  // longer block it.
+  (* keep *) logic reset_bypass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,6 +24,7 @@ module rca_reset_sync (
     end
   end
 
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  assign reset_bypass = scan_mode & rst_n;
+  assign rst_sync_n   = reset_bypass | (!scan_mode & stage2);
 
 endmodule
