@@ -20,9 +20,10 @@ export CORNER = WC
 
 # FLOORPLAN
 # Outline from the four-lane synthesis at 62% of the core (cells and macros),
-# 2:1. Lane strips share the core east of the west column.
-export DIE_AREA ?= 0 0 260.0 130.0
-export CORE_AREA ?= 1.08 1.08 258.92 128.92
+# 2:1: 20,766 um2 of cells and macros in a 260.24 x 128.84 um core. Lane
+# strips share the core east of the west column.
+export DIE_AREA ?= 0 0 262.4 131.2
+export CORE_AREA ?= 1.08 1.08 261.32 130.12
 export WEST_COLUMN_WIDTH ?= 16.0
 export NORTH_BAND_HEIGHT ?= 19.2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -71,14 +72,16 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export CTS_TRUNK_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+# The register files' clock pins get a tree of their own from the port, and
+# the register tree is delayed at its root until the macros' clock leads the
+# flops that feed them by 40 ps at FF with OCV (median over the macros).
 export SRAM_CLOCK_PINS = rclk wclk
-export SRAM_CLOCK_OFFSET_TARGET = 70
-export SRAM_CLOCK_OFFSET_TOLERANCE = 10
-export SRAM_CLOCK_OFFSET_MAX = 90
-export SRAM_CLOCK_REACH = 45
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER_DELAY = 20
-export SRAM_CLOCK_WIRE_DELAY = 0.2
+export SRAM_CLOCK_OFFSET_TARGET = 40
+export SRAM_CLOCK_OFFSET_TOLERANCE = 5
+export SRAM_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 50
+export SRAM_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_DELAY_STEPS = 16
 export SRAM_CLOCK_BUFFER_GAP = 2.5
 export PORT_REGISTER_LEAD = 12
 export PORT_REGISTER_DELAY_CELL = BUFx2_ASAP7_75t_L

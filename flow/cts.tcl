@@ -1,14 +1,16 @@
-# SRAM CLOCKS
-# Each register file gets a buffer of its own, fed from a net of the ungated
-# register tree that passes within SRAM_CLOCK_REACH of it and reaches the
-# macro about SRAM_CLOCK_OFFSET_TARGET ahead of the median flop that feeds it
-# (late macro clock against early flop arrival at the fast corner). The
-# macros' 50 ps input hold is then met by that skew instead of by delay
-# cells. Its two pins load 50 fF, which at the end of a long clock wire would
-# cost hundreds of ps, and far taps would load the trunks that every register
-# hangs on.
-set block [ord::get_db_block]
-
+# SRAM CLOCK TREE
+# The register files get a tree of their own, rooted on the clock port's net
+# beside the register tree's first buffer, and built by the tree builder
+# after the register tree. Both trees reach far into the die (the clock pin
+# is on the west edge), so the macros' tree alone ends near the flops'
+# arrival. Delay buffers then go between the port and the register tree's
+# first buffer, one at a time, until the macros' clock arrives
+# SRAM_CLOCK_OFFSET_TARGET ahead of the median flop that feeds them (late
+# macro clock against early flop arrival at the fast corner, median over the
+# macros). That delay is common to every register path and is taken out
+# again by reconvergence pessimism removal; port budgets count from the mean
+# arrival and move with it. The macros' 50 ps input hold is then met by that
+# skew rather than by delay cells on each input.
 proc clock_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -40,71 +42,6 @@ proc sram_launch {inst_name} {
   median $launch
 }
 
-# Taps on the ungated tree nets of the core clock: each buffer's output and
-# the inputs of the buffers it drives, with the late arrival at that pin. A
-# long trunk is far later at its far end than at its driver.
-set ::tree_taps {}
-set pending [list [$block findNet clk_core]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set out [$inst findITerm Y]
-    set tree_net [$out getNet]
-    if {$tree_net eq "NULL"} continue
-    foreach pin [$tree_net getITerms] {
-      set pin_inst [$pin getInst]
-      if {![string match BUF* [[$pin_inst getMaster] getName]]} continue
-      lassign [$pin getAvgXY] -> x y
-      set name [$pin_inst getName]/[[$pin getMTerm] getName]
-      set late [lindex [clock_arrival [get_pins $name] clk_core fast] 1]
-      lappend ::tree_taps [list $tree_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $late]
-    }
-    lappend pending $tree_net
-  }
-}
-
-set macro_pins [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin
-  dict lappend macro_pins $inst_name $pin
-}
-set macro_launch [dict create]
-dict for {inst_name pins} $macro_pins {
-  dict set macro_launch $inst_name [sram_launch $inst_name]
-}
-
-# A tap is the tree pin whose predicted offset comes nearest the target
-# without passing the limit, among those within reach of the buffer's spot,
-# or within twice the reach where none is. The buffer and its wires are
-# predicted to add a fixed delay and a delay for each micron to the tap.
-proc choose_tap {x y launch base_delay} {
-  set target $::env(SRAM_CLOCK_OFFSET_TARGET)
-  set limit $::env(SRAM_CLOCK_OFFSET_MAX)
-  foreach reach [list $::env(SRAM_CLOCK_REACH) [expr {2 * $::env(SRAM_CLOCK_REACH)}]] {
-    set best ""
-    set best_error 1e9
-    foreach tap $::tree_taps {
-      lassign $tap net tap_x tap_y late
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$distance > $reach} continue
-      set offset [expr {$launch - $late - $base_delay - $::env(SRAM_CLOCK_WIRE_DELAY) * $distance}]
-      if {$offset > $limit} continue
-      if {abs($offset - $target) < $best_error} {
-        set best_error [expr {abs($offset - $target)}]
-        set best [list $net $distance $late [list $tap_x $tap_y] $offset]
-      }
-    }
-    if {$best ne ""} {
-      return $best
-    }
-  }
-  return ""
-}
-
 proc macro_clock_late {inst_name pins} {
   set late 0.0
   foreach pin $pins {
@@ -113,65 +50,63 @@ proc macro_clock_late {inst_name pins} {
   return $late
 }
 
-proc connect_tap {buffer choice x y} {
-  set tree_net [lindex $choice 0]
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $tree_net
-  # The buffer stands beside the macro's clock pins, so that the long wire
-  # from the tap carries only its input and the 50 fF of the pins hang on a
-  # short one.
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-}
 
-# BUFFER PER MACRO
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set buffer_index 0
-set macro_buffer [dict create]
-dict for {inst_name pins} $macro_pins {
-  set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] -> pin_x pin_y
-  set box [$inst getBBox]
-  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
-  set x [expr {[ord::dbu_to_microns $pin_x] + $side * $::env(SRAM_CLOCK_BUFFER_GAP)}]
-  set y [ord::dbu_to_microns $pin_y]
-  set choice [choose_tap $x $y [dict get $macro_launch $inst_name] $::env(SRAM_CLOCK_BUFFER_DELAY)]
-  if {$choice eq ""} {
-    utl::error FLW 924 "no tap on the core clock tree within reach of $inst_name"
+# ROOT
+# The root buffer stands just inside the core beside the clock port and is
+# fed by the port's net; the tree builder then builds the tree below it.
+set block [ord::get_db_block]
+set port_box [[$block findBTerm clk_core] getBBox]
+set core [$block getCoreArea]
+set port_net [$block findNet clk_core]
+set register_root_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_root_pins [$iterm getInst]
   }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$buffer_index]
-  set macro_net [odb::dbNet_create $block sram_clknet_$buffer_index]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $macro_net
-  }
-  connect_tap $buffer $choice $x $y
-  dict set macro_buffer $inst_name [list $buffer $choice $x $y]
-  incr buffer_index
 }
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_ROOT_BUFFER)] sram_clk_root]
+set sram_net [odb::dbNet_create $block sram_clk_core]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect $port_net
+[$sram_root findITerm Y] connect $sram_net
+$sram_root setLocation [expr {[$core xMin] + [ord::microns_to_dbu $::env(SRAM_CLOCK_BUFFER_GAP)]}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$sram_root setPlacementStatus PLACED
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin
+  [[$block findInst $inst_name] findITerm $pin] connect $sram_net
+}
+clock_tree_synthesis -clk_nets sram_clk_core {*}$::env(SRAM_CTS_ARGS)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# RETAP BY MEASURED DELAY
-# The buffer and its wires cost more than the fixed estimate where the tap
-# is far, so each macro short of the target is chosen again once, with the
-# delay that its own buffer and wires were measured to add.
-set retapped 0
-dict for {inst_name entry} $macro_buffer {
-  lassign $entry buffer choice x y
-  set launch [dict get $macro_launch $inst_name]
-  set late [macro_clock_late $inst_name [dict get $macro_pins $inst_name]]
-  set offset [expr {$launch - $late}]
-  if {abs($offset - $::env(SRAM_CLOCK_OFFSET_TARGET)) <= $::env(SRAM_CLOCK_OFFSET_TOLERANCE)} continue
-  set base_delay [expr {max(10.0, $late - [lindex $choice 2] - $::env(SRAM_CLOCK_WIRE_DELAY) * [lindex $choice 1])}]
-  set better [choose_tap $x $y $launch $base_delay]
-  if {$better eq "" || [lindex $better 0] eq [lindex $choice 0]} continue
-  connect_tap $buffer $better $x $y
-  dict set macro_buffer $inst_name [list $buffer $better $x $y]
-  incr retapped
+# OFFSET
+set ::sram_macro_pins [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin
+  dict lappend ::sram_macro_pins $inst_name $pin
+}
+proc sram_offsets {} {
+  set ::sram_macro_launch [dict create]
+  set offsets {}
+  dict for {inst_name pins} $::sram_macro_pins {
+    set launch [sram_launch $inst_name]
+    dict set ::sram_macro_launch $inst_name $launch
+    lappend offsets [expr {$launch - [macro_clock_late $inst_name $pins]}]
+  }
+  return $offsets
+}
+set delays 0
+set register_root_pins [lmap inst $register_root_pins {get_pins [$inst getName]/A}]
+while {[median [sram_offsets]] < $::env(SRAM_CLOCK_OFFSET_TARGET) - $::env(SRAM_CLOCK_OFFSET_TOLERANCE)} {
+  if {$delays == $::env(SRAM_CLOCK_DELAY_STEPS)} {
+    utl::warn FLW 928 "SRAM clock offset below the target after $delays delay buffers"
+    break
+  }
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins $register_root_pins \
+    -buffer_name register_clock_delay -net_name register_clock_delay
+  estimate_parasitics -placement
+  incr delays
 }
 global_connect
 detailed_placement
@@ -184,17 +119,18 @@ read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
 # SRAM CLOCK OFFSET
+sram_offsets
 set offsets {}
-dict for {inst_name entry} $macro_buffer {
-  set late [macro_clock_late $inst_name [dict get $macro_pins $inst_name]]
-  set offset [expr {[dict get $macro_launch $inst_name] - $late}]
+dict for {inst_name pins} $::sram_macro_pins {
+  set late [macro_clock_late $inst_name $pins]
+  set offset [expr {[dict get $::sram_macro_launch $inst_name] - $late}]
   lappend offsets $offset
-  utl::info FLW 925 [format "%s from %s, %.0f um away, net at %.1f ps, macro at %.1f ps, flops at %.1f ps, offset %.1f ps (fast)" \
-    $inst_name [[lindex $entry 1 0] getName] [lindex $entry 1 1] [lindex $entry 1 2] $late [dict get $macro_launch $inst_name] $offset]
+  utl::info FLW 925 [format "%s: macro at %.1f ps, flops at %.1f ps, offset %.1f ps (fast)" \
+    $inst_name $late [dict get $::sram_macro_launch $inst_name] $offset]
 }
 set offsets [lsort -real $offsets]
-utl::info FLW 926 [format "SRAM clock offset at the fast corner %.1f to %.1f ps, median %.1f ps, %d macros retapped" \
-  [lindex $offsets 0] [lindex $offsets end] [median $offsets] $retapped]
+utl::info FLW 926 [format "SRAM clock offset at the fast corner %.1f to %.1f ps, median %.1f ps, %d delay buffers" \
+  [lindex $offsets 0] [lindex $offsets end] [median $offsets] $delays]
 
 # CORE INPUT REGISTERS
 # Input budgets count from the mean clock arrival at the registers, so a

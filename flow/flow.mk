@@ -1,7 +1,7 @@
 # BUILD FOLDERS
 NUM_LANES ?= 4
 FLOW_VARIANT ?= base
-FLOW_BUILD = $(PROJECT_ROOT)/build/flow
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 SYNTH_DIR = $(FLOW_BUILD)/synth
 NETLIST ?= $(SYNTH_DIR)/ragusa_rca.v
 RESULTS = $(FLOW_BUILD)/results/asap7/ragusa_rca/$(FLOW_VARIANT)

@@ -8,10 +8,6 @@ set lanes $::env(NUM_LANES)
 set strip_first [expr {$core_left + $::env(WEST_COLUMN_WIDTH)}]
 set strip_width [expr {($core_right - $strip_first) / $lanes}]
 
-proc snap {value pitch} {
-  expr {round($value / $pitch) * $pitch}
-}
-
 # MACROS BY LANE
 # Flow-state banks come first in each lane, wheel halves after them.
 set lane_macros [dict create]
@@ -46,6 +42,16 @@ proc grid_x {x} {
   expr {$core_left + 0.054 + floor(($x - $core_left - 0.054) / 0.432) * 0.432}
 }
 
+proc grid_x_mirrored {x} {
+  # A mirrored column has its pins in the macro's last 24 nm. With the macro's
+  # west edge on the core's 0.432 um grid the router reached them cleanly;
+  # with that edge 0.108 um west of the grid, the pins' M4 stubs broke the
+  # spacing to the macro's own supply shapes (1,503 violations on one column).
+  # The column moves east, into its lane, onto the grid.
+  global core_left
+  expr {$core_left + ceil(($x - $core_left) / 0.432 - 1e-9) * 0.432}
+}
+
 set column_size $::env(MACRO_COLUMN_SIZE)
 dict for {lane entries} $lane_macros {
   set ordered [lsort -integer -index 0 $entries]
@@ -61,7 +67,7 @@ dict for {lane entries} $lane_macros {
     set row [expr {$position % $column_size}]
     switch -- $column {
       0 {
-        set x [snap [expr {$strip_left + $::env(MACRO_BACK_GAP) / 2.0}] 0.054]
+        set x [grid_x_mirrored [expr {$strip_left + $::env(MACRO_BACK_GAP) / 2.0}]]
         set orient MY
       }
       1 {
