@@ -187,6 +187,7 @@ check_final:
 # signoff rebuilds everything to GDS first and adds the sign-off run, whose
 # verdict must be SIGNOFF PASS.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff_full
+SIGNOFF_CORES ?= 8
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency
@@ -196,10 +197,11 @@ signoff-own:
 	scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS)
 
 signoff_run:
-	signoff run signoff/ragusa_rca.toml --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
+	signoff run signoff/ragusa_rca.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
 signoff:
+	rm -rf $(FLOW_BUILD)
 	mkdir -p $(HANDOFF)
 	scripts/run_steps.sh $(HANDOFF)/steps flow=finish signoff_run=signoff_run $(OWN_STEPS)
