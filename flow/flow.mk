@@ -111,3 +111,25 @@ $(FLOW_BUILD)/clocks/%.log: $(RESULTS)/6_final.def $(PROJECT_ROOT)/scripts/clock
 $(RESULTS)/6_final.def $(RESULTS)/6_final.spef:
 	@echo "$@ is missing, make finish writes it"
 	@exit 1
+
+# LOOP SLACK
+# Worst setup slack at SS of the lane's loops and pipeline stages, placed
+# (estimated wires, ideal clocks) and routed (extracted, propagated clocks).
+LOOP_REPORTS = $(FLOW_BUILD)/loops/placed.log $(FLOW_BUILD)/loops/routed.log
+
+.PHONY: loop_slack
+loop_slack: $(LOOP_REPORTS)
+	cat $^
+
+$(FLOW_BUILD)/loops/placed.log: $(RESULTS)/3_place.def $(PROJECT_ROOT)/scripts/loop_slack.tcl
+	mkdir -p $(dir $@)
+	SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
+	grep -E '^[a-z_]+ +[0-9]+ registers' $@.tmp > $@
+
+$(FLOW_BUILD)/loops/routed.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(PROJECT_ROOT)/scripts/loop_slack.tcl
+	mkdir -p $(dir $@)
+	SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
+	  SPEF=$(RESULTS)/6_final.spef \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
+	grep -E '^[a-z_]+ +[0-9]+ registers' $@.tmp > $@

@@ -190,7 +190,8 @@ SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff_full
 SIGNOFF_CORES ?= 8
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
-  slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency
+  slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency \
+  loops=loop_slack
 
 .PHONY: signoff signoff-own signoff_run
 signoff-own:
