@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 -include tb/bench.mk
+include eco/eco.mk
 
 # LANDING CHECKS
 .PHONY: ci
