@@ -145,7 +145,7 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
      expect_read(ADDR_CTRL, 32'h0);
      for (int c = 0; c < 8; c++) begin
        base = 12'(32'h100 + 32 * c);
-@@ -1365,6 +1367,59 @@
+@@ -1365,6 +1367,60 @@
      end
    endtask
  
@@ -199,13 +199,14 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
 +    wheel_wrap();
 +    lagging_drain();
 +    $display("CASE raise_hold: %0d raises applied, %0d ignored", model.applied_raises, model.ignored_raises);
++    $display("FIGURE ignored_raises %0d", model.ignored_raises);
 +    if (model.ignored_raises == 0) fail("no raise was ignored");
 +  endtask
 +
    // RUN SELECTION
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1380,6 +1435,7 @@
+@@ -1380,6 +1436,7 @@
        "core_reset": test_core_reset();
        "fabric_reset": test_fabric_reset();
        "reset_sweep": test_reset_sweep();

@@ -193,7 +193,7 @@ OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=sca
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency \
   loops=loop_slack
 
-.PHONY: signoff signoff-own signoff_run
+.PHONY: signoff signoff-own signoff_run signoff_run_b
 signoff-own:
 	scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS)
 
@@ -202,7 +202,18 @@ signoff_run:
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
+# Stepping B follows from the routed stepping A: the patched bench, the
+# change on the layout, its equivalence with the patched RTL and its own
+# sign-off run.
+SIGNOFF_B_OUT = $(PROJECT_ROOT)/build/signoff_b
+ECO_STEPS = eco_bench=eco_bench eco_layout=eco_layout eco_equivalence=eco_equivalence signoff_run_b=signoff_run_b
+
+signoff_run_b:
+	signoff run signoff/ragusa_rca-b.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \
+	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run_b.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run_b.log | grep -q '^SIGNOFF PASS'
+
 signoff:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
 	mkdir -p $(HANDOFF)
-	scripts/run_steps.sh $(HANDOFF)/steps flow=finish signoff_run=signoff_run $(OWN_STEPS)
+	scripts/run_steps.sh $(HANDOFF)/steps flow=finish signoff_run=signoff_run $(OWN_STEPS) $(ECO_STEPS)
