@@ -87,6 +87,9 @@ Power
 -----
 
 The block is held to a static drop of 3% on each rail, with its supply fed
-at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is shared between the
-levels, because their drops add: the chip's grid must keep its own share
-below what the block leaves.
+at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is
+shared between the levels, because their drops add: the chip's grid must
+keep its own share below what the block leaves. Sign-off measured 2.17% of
+VDD (15.2 mV) at 280.1 mW with ideal supplies on the 24 M9 straps of each
+net (10.8 um pitch), so the chip may drop about 0.8% up to those straps
+(run 05).

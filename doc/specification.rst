@@ -492,10 +492,15 @@ the reset state, each through a two-flop synchronizer, and the held address,
 data and read data, which are qualified by the handshake. Each is bounded in
 the constraints by a maximum delay of one ``clk_core`` period.
 
-The SRAM clock pins are hung on the clock tree ahead of the registers that
-feed them, so that the 50 ps hold of their inputs is met by skew instead of by
-buffers. The offset is set and measured at the fast corner with OCV, where it
-is smallest.
+The SRAM clock pins are hung on the clock ahead of the registers that feed
+them, so that the 50 ps hold of their inputs is met by skew instead of by
+buffers. They have a tree of their own, rooted on the clock port's net beside
+the register tree's first buffer. Both trees cross the die from the west-edge
+pin, so alone they would end at about the same time; the register tree
+therefore gets delay buffers at its root, common to every register path,
+until the macros' clock leads the median flop that feeds them by 40 ps. The
+offset is set and measured at the fast corner with OCV, where it is smallest
+(late macro clock against early flop clock).
 
 Timing budget
 -------------
@@ -524,9 +529,10 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle sized for 62% starting utilization of the
-first synthesis (standard cells and macros over the core). The outline, the
-macro stacks and the channels are derived in the floorplan's run record from
-that synthesis.
+four-lane synthesis (standard cells and macros over the core): a die of
+262.4 x 131.2 um with a core of 260.24 x 128.84 um. The outline, the macro
+stacks and the channels are derived in the floorplan's run records (runs 04
+and 05) from that synthesis.
 
 - Each lane is a vertical strip under the north band. Its macros stand in
   columns turned so that their pin edges face the lane's logic, and the
@@ -556,3 +562,14 @@ through the pipeline and the bypass, writes it back as read and clears it at
 each grant, so synthesis keeps that path. The change for stepping B is the set
 of the bit on an applied raise, the gate that ignores a raise while the bit is
 set, and the enable flop with its register decode.
+
+RTL freeze
+----------
+
+The RTL of stepping A is frozen at commit b5b8871, whose last change kept the
+core reset's scan bypass in a gate of its own (the whole sign-off run on run
+04's layout found the raw reset reaching 11,800 registers in functional mode
+through gates where synthesis had folded the bypass). A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and names
+it in its commit. Stepping B is an engineering change on the frozen design:
+its RTL change is a patch applied to a copy, and ``rtl/`` stays as frozen.

@@ -7,3 +7,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 03,19ed917,6,final,-18.5,-42,6.5,0,0,,sign-off SS setup -21.9 ps on gnt_ready
 04,3914c61,4,placement,50.7,0,,0.0999,,,layout flow of 7e88a61
 04,3914c61,4,final,26.4,0,7.9,3 edges,0,,sign-off timing: setup +34.5 ps, hold +8.0 ps
+05,3914c61,4,signoff,34.5,,8.0,,0,,whole sign-off on run 04's layout: structure crossings record fail; IR 2.92%
+05,ac17efd,4,placement,125.7,0,,,,,interval loop at SS (make loop_slack)
+05,ac17efd,4,final,40.7,0,2.8,7 tracks,0,,SIGNOFF PASS in a fresh clone; IR 2.17%; 14 own checks pass
