@@ -145,15 +145,15 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
      expect_read(ADDR_CTRL, 32'h0);
      for (int c = 0; c < 8; c++) begin
        base = 12'(32'h100 + 32 * c);
-@@ -1365,6 +1367,60 @@
+@@ -1365,6 +1367,68 @@
      end
    endtask
  
 +  // Stepping B: raises with CTRL.RAISE_HOLD set. Two raises of one flow in
-+  // one beat and raises of flows with operations in flight; raises while
-+  // grants are held back and while the lane queues back up; the hold
-+  // switched off and on again; entries that spill past slot 255 and a
-+  // lagging drain. Inspections read the raised bit back.
++  // one beat and raises of flows with operations in flight; a hot flow in
++  // every lane; raises while grants are held back and while the lane queues
++  // back up; the hold switched off and on again; entries that spill past
++  // slot 255 and a lagging drain. Inspections read the raised bit back.
 +  task automatic test_raise_hold();
 +    set_class(1, 1, 2, 4, 4000, 64, 1800, 32);
 +    set_class(0, 2, 3, 16, 512, 64, 2048, 64);
@@ -182,6 +182,14 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
 +      end
 +    join
 +    occ_high = 44000;
++    // A hot flow in every lane: raises and grants of one flow each, so that
++    // each lane's grant flags clear the raised bit and then let it stand.
++    for (int i = 0; i < 2000; i++) begin
++      @(negedge clk_core);
++      while (pending_events.size() < 8) begin
++        for (int lane = 0; lane < NUM_LANES; lane++) push_event(lane, 1, $urandom_range(0, 1) == 0);
++      end
++    end
 +    gnt_ready_mode = 1;
 +    random_traffic(300, 6'h3F, 40, 2, 64);
 +    dense_beats = 1'b1;
@@ -206,7 +214,7 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
    // RUN SELECTION
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1380,6 +1436,7 @@
+@@ -1380,6 +1444,7 @@
        "core_reset": test_core_reset();
        "fabric_reset": test_fabric_reset();
        "reset_sweep": test_reset_sweep();
