@@ -57,6 +57,7 @@ $(ECO_BUILD)/patch.tcl: $(RESULTS)/6_final.v $(ECO_BUILD)/synth/ragusa_rca.v scr
 
 $(ECO_RESULTS)/4_cts.odb: $(ECO_BUILD)/patch.tcl $(RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/route.guide
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(RESULTS)/common.sdc $(ECO_RESULTS)/common.sdc
@@ -65,6 +66,8 @@ $(ECO_RESULTS)/4_cts.odb: $(ECO_BUILD)/patch.tcl $(RESULTS)/6_final.odb flow/eco
 	  (grep -E 'Error|ERROR' $(ECO_BUILD)/layout.log | head; exit 1)
 	grep -E 'FLW-094' $(ECO_BUILD)/layout.log
 
+# The flow is told that the changed placement is up to date; the stages after
+# it were removed with the change, so they all run again.
 eco_layout: $(ECO_RESULTS)/4_cts.odb
 	$(ECO_FLOW_MAKE) -o $(ECO_RESULTS)/4_cts.odb -o $(ECO_RESULTS)/4_cts.sdc finish
 
