@@ -61,7 +61,8 @@ First round
      - high
      - The grant itself clears the raised bit (see S2), and stepping B
        ignores a raise while the bit is set.
-     - stepping B bench runs (not run yet)
+     - stepping B bench run ``test=raise_hold`` (``make eco_bench``, run
+       06): raises applied and ignored, matching the model cycle for cycle
    * - R6
      - A spare bit written as 0 and never read is removed by synthesis with
        its pipeline and bypass flops, so stepping B would need about 30 flops.
@@ -159,8 +160,10 @@ Second round
        operation of its flow in flight and sets the flag, which the next
        operation of the flow absorbs in its data stage. The outcome is defined
        by update cycle. No masked write, and the drain never waits.
-     - stepping B bench runs with two raises in one beat, a raise during a
-       spill, during ``gnt_ready`` low and during a backlog (not run yet)
+     - stepping B bench run ``test=raise_hold`` (run 06): two raises of a
+       flow in one beat, raises across the wheel's spills, with
+       ``gnt_ready`` low and with the lane queues backed up, and a hot flow
+       in every lane; the grant-flag mutant of lane 1 fails it
    * - S3
      - ``fb_ready`` computed in cycle k counted three beats, but four can
        still arrive: the broadcast register, the port registers, the beat
