@@ -145,15 +145,16 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
      expect_read(ADDR_CTRL, 32'h0);
      for (int c = 0; c < 8; c++) begin
        base = 12'(32'h100 + 32 * c);
-@@ -1365,6 +1367,68 @@
+@@ -1365,6 +1367,84 @@
      end
    endtask
  
 +  // Stepping B: raises with CTRL.RAISE_HOLD set. Two raises of one flow in
 +  // one beat and raises of flows with operations in flight; a hot flow in
 +  // every lane; raises while grants are held back and while the lane queues
-+  // back up; the hold switched off and on again; entries that spill past
-+  // slot 255 and a lagging drain. Inspections read the raised bit back.
++  // back up; the hold switched off and on again; every flow once through its
++  // grant flag; entries that spill past slot 255 and a lagging drain.
++  // Inspections read the raised bit back.
 +  task automatic test_raise_hold();
 +    set_class(1, 1, 2, 4, 4000, 64, 1800, 32);
 +    set_class(0, 2, 3, 16, 512, 64, 2048, 64);
@@ -204,6 +205,21 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
 +    random_traffic(400, 6'h3F, 40, 2, 64);
 +    for (int i = 0; i < 8; i++) inspect_flow(i);
 +    wait_sent();
++    // Every flow once through its grant flag: a raise and its grant, then a
++    // raise that takes the flag, and a turn of the feedback later, before
++    // its grant, a raise that reads the raised bit from the flow state and is
++    // ignored; a lower after that grant schedules from the interval left.
++    set_class(3, 1, 4, 2000, 15000, 2000, 4095, 40);
++    gnt_ready_mode = 0;
++    for (int h = 0; h < FLOWS; h++) push_event(h, 3, 1'b1);
++    wait_sent();
++    wait_core(3200);
++    for (int h = 0; h < FLOWS; h++) push_event(h, 3, 1'b1);
++    for (int h = 0; h < FLOWS; h++) push_event(h, 3, 1'b1);
++    wait_sent();
++    wait_core(4600);
++    for (int h = 0; h < FLOWS; h++) push_event(h, 3, 1'b0);
++    wait_sent();
 +    wheel_wrap();
 +    lagging_drain();
 +    $display("CASE raise_hold: %0d raises applied, %0d ignored", model.applied_raises, model.ignored_raises);
@@ -214,7 +230,7 @@ diff -ruN a/tb/tb_ragusa_rca.sv b/tb/tb_ragusa_rca.sv
    // RUN SELECTION
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1380,6 +1444,7 @@
+@@ -1380,6 +1460,7 @@
        "core_reset": test_core_reset();
        "fabric_reset": test_fabric_reset();
        "reset_sweep": test_reset_sweep();
