@@ -85,13 +85,18 @@ faults and record not applicable):
    * - mutants, coverage
      - 96.7% and 95.0% caught; 99.4% of lines, 98.6% of branches
 
-That run's bench was the one before commit 4f7df28: it left alive a mutant
-in lane 1's grant flags, since all hot flows were in lane 0. The bench now
-gives each lane a hot flow, and the mutant fails it at cycle 5,668. The
-layout and RTL are unchanged by that commit.
+That run's bench was the one before commit 4f7df28, and a mutant in lane
+1's grant flags survived it. Commit 4f7df28 gave each lane a hot flow,
+which kills the flag mutant of a whole lane (cycle 5,668), and a second
+whole run with that bench on the same layout and RTL gave SIGNOFF PASS
+again (29 checks, setup +29.9 ps, hold +9.1 ps, 4,560 ignored raises). The
+mutant survived that run too: its mutated logic is the flag of one flow
+(local index 631 of lane 1, read from the mutated netlist), which no hot
+flow reaches. Commit 77e1d8b takes every flow through its grant flag; with
+that one flag mutated, the run fails at cycle 28,473, and the design passes
+(48,349 cycles, 8,376 raises applied, 6,958 ignored). No whole run has seen
+that bench yet.
 
-A whole run with the current bench had not finished at this commit.
-
-Excerpts: ``runs/06/signoff_run_first.txt`` (verdicts and figures of the
-first run) and ``runs/06/eco_layout.txt`` (the patch and the layout
+Excerpts: ``runs/06/signoff_run_first.txt`` and ``signoff_run_second.txt``
+(verdicts and figures of the two runs) and ``runs/06/eco_layout.txt`` (the patch and the layout
 change).

@@ -11,3 +11,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,ac17efd,4,placement,125.7,0,,,,,interval loop at SS (make loop_slack)
 05,ac17efd,4,final,40.7,0,2.8,7 tracks,0,,SIGNOFF PASS in a fresh clone; IR 2.17%; 14 own checks pass
 06,8174e0e,4,final,29.9,0,9.1,112 tracks,0,,stepping B ECO: SIGNOFF PASS (29 checks); proved equal to patched RTL
+06,4f7df28,4,final,29.9,0,9.1,112 tracks,0,,stepping B second whole run with a hot flow in every lane: SIGNOFF PASS (29 checks)

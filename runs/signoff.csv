@@ -16,7 +16,7 @@ ragusa_rca,timed_endpoints,68925
 ragusa_rca,wire_length_um,814080
 ragusa_rca-b,bench_cycles,25051
 ragusa_rca-b,bench_grants_per_us,3563
-ragusa_rca-b,bench_ignored_raises,3051
+ragusa_rca-b,bench_ignored_raises,4560
 ragusa_rca-b,cell_area_um2,14059.8
 ragusa_rca-b,core_area_um2,33514.5
 ragusa_rca-b,die_area_um2,34426.9
