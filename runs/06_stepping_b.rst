@@ -94,8 +94,13 @@ mutant survived that run too: its mutated logic is the flag of one flow
 (local index 631 of lane 1, read from the mutated netlist), which no hot
 flow reaches. Commit 77e1d8b takes every flow through its grant flag; with
 that one flag mutated, the run fails at cycle 28,473, and the design passes
-(48,349 cycles, 8,376 raises applied, 6,958 ignored). No whole run has seen
-that bench yet.
+(48,349 cycles, 8,376 raises applied, 6,958 ignored). With that bench,
+``signoff run signoff/ragusa_rca-b.toml --only
+design,bench,coverage,mutants,goals`` passed (a partial run, not a
+sign-off): mutant 2 is now caught, and the only survivor is the
+``pending_blocked`` mutant that stepping A shares (7,635 ignored raises;
+``runs/06/signoff_bench_third.txt``). The layout checks were not rerun for
+this bench change, which touches no design file.
 
 Excerpts: ``runs/06/signoff_run_first.txt`` and ``signoff_run_second.txt``
 (verdicts and figures of the two runs) and ``runs/06/eco_layout.txt`` (the patch and the layout
