@@ -21,3 +21,12 @@ source [file join [file dirname [info script]] common.sdc]
 # period. The margin is reserved for the stepping B gate on the raise select,
 # which is added to this loop later without a new floorplan.
 set_max_delay [expr {$core_period - 60.0}] -to [get_cells {lane*.u_lane.time_interval*}]
+
+# PORT HOLD RESERVE
+# At the fast corner the input port paths lose up to 7 ps of hold between the
+# layout's own timing and sign-off's extraction (run 05: +2.8 ps from
+# fb_event, against +10 ps when hold was repaired). Layout times every input
+# with 10 ps less minimum delay than sign-off, so that repair leaves the port
+# paths the margin that internal paths keep.
+set_input_delay {*}$core_outside -min -10 [concat $feedback_inputs [get_ports {occ_level[*]}] $core_scan_in]
+set_input_delay {*}$fabric_outside -min -10 [concat $ahb_inputs [get_ports {rst_fabric_n scan_in[15]}]]

@@ -34,9 +34,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-# A new netlist drops the stock flow's first database, which it would keep
-# otherwise, since 1_2_yosys.v is passed as old.
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+# A new netlist or new layout constraints drop the stock flow's first
+# database, which it would keep otherwise, since 1_2_yosys.v is passed as old.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/layout.sdc constraints/common.sdc
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 	cp $< $@
