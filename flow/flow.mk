@@ -78,6 +78,12 @@ image_%:
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/$*.def IMAGE=$(FLOW_BUILD)/$*.png \
 	  LEFS='$(PLATFORM_LEFS)' openroad -no_init -exit $(PROJECT_ROOT)/flow/image.tcl
 
+# The README's picture of the final layout, written from the final DEF.
+.PHONY: layout_picture
+layout_picture: $(RESULTS)/6_final.def
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(PROJECT_ROOT)/doc/layout.png \
+	  IMAGE_WIDTH=600 LEFS='$(PLATFORM_LEFS)' openroad -no_init -exit $(PROJECT_ROOT)/flow/image.tcl
+
 check_%:
 	DEF=$(RESULTS)/$*.def LEFS='$(PLATFORM_LEFS)' FLOW_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
