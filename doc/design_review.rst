@@ -85,25 +85,25 @@ First round
      - high
      - Window mask decoded beside the loop, first free slot found in place
        by a segmented prefix, no rotate.
-     - ``make loop_slack`` on run 05: reservation loop +60.2 ps at SS
-       placed, +35.9 ps routed
+     - ``make loop_slack`` on run 07: reservation loop +45.6 ps at SS
+       placed, +38.1 ps routed
    * - R9
      - With its own broadcast register and a stage 5 of compare, add,
        write-back and clamp, the wheel write came at cycle 9.
      - high
      - Fall-through lane queue, both sums formed side by side, write-back
        and slot clamp in the reserve stage; the write is at cycle 7.
-     - latency assertion in the lane; ``make loop_slack`` on run 05 at SS
-       placed: update stage +67.7 ps, time stage +61.4 ps, reserve stage
-       +66.8 ps
+     - latency assertion in the lane; ``make loop_slack`` on run 07 at SS
+       placed: update stage +44.0 ps, time stage +54.8 ps, reserve stage
+       +55.6 ps
    * - R10
      - A 60 ps flop overhead understates ``SDFHx1`` at SS (88 to 131 ps),
        and the interval loop in its first order is about 790 ps.
      - medium
      - Budget restated from the Liberty, bound compares beside the add,
        SLVT allowed on the loop.
-     - ``make loop_slack`` on run 05, which fails under 60 ps: interval
-       loop +125.7 ps at SS placed, +93.0 ps routed
+     - ``make loop_slack`` on run 07, which fails under 60 ps: interval
+       loop +106.8 ps at SS placed, +107.7 ps routed
    * - R11
      - Three-high macro columns fit a 2:1 outline only above about 72,000
        cells; the west column and six 43 um strips were wider than the core;
@@ -124,8 +124,8 @@ First round
        leaving about 15 ps against the 50 ps hold.
      - medium
      - Offset set and measured at FF with OCV.
-     - run 05: the macros' clock leads their flops by 37.7 to 46.8 ps at FF
-       with OCV after routing; hold slack at the macro inputs 41.5 ps or more
+     - run 07: the macros' clock leads their flops by 35.4 to 43.9 ps at FF
+       with OCV after routing; hold slack at the macro inputs 34.1 ps or more
        at FF (``make check_clocks``); sign-off hold passes at every corner
 
 Second round

@@ -12,3 +12,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,ac17efd,4,final,40.7,0,2.8,7 tracks,0,,SIGNOFF PASS in a fresh clone; IR 2.17%; 14 own checks pass
 06,8174e0e,4,final,29.9,0,9.1,112 tracks,0,,stepping B ECO: SIGNOFF PASS (29 checks); proved equal to patched RTL
 06,4f7df28,4,final,29.9,0,9.1,112 tracks,0,,stepping B second whole run with a hot flow in every lane: SIGNOFF PASS (29 checks)
+07,092ab41,4,final,50.9,0,8.6,15 tracks,0,,SIGNOFF PASS in a fresh clone with 10 ps input hold reserved in layout; inputs +20.1 ps hold at FF; IR 2.17%
+07,092ab41,4,final,24.1,0,8.8,66 tracks,0,,stepping B on that layout in the same make signoff: SIGNOFF PASS (28 checks); proved equal to patched RTL

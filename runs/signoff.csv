@@ -1,32 +1,32 @@
 name,figure,value
 ragusa_rca,bench_cycles,25051
 ragusa_rca,bench_grants_per_us,3563
-ragusa_rca,cell_area_um2,13799.3
+ragusa_rca,cell_area_um2,13880.7
 ragusa_rca,core_area_um2,33514.5
 ragusa_rca,die_area_um2,34426.9
 ragusa_rca,excepted_endpoints,27342
 ragusa_rca,exceptions,10
-ragusa_rca,hold_slack_ns,0.002815
+ragusa_rca,hold_slack_ns,0.008631
 ragusa_rca,max_delays_ns,10.8928
 ragusa_rca,period_ns,0.8928
-ragusa_rca,power_mw,280.076
-ragusa_rca,setup_slack_ns,0.040723
+ragusa_rca,power_mw,280.424
+ragusa_rca,setup_slack_ns,0.050923
 ragusa_rca,synth_cells,87365
 ragusa_rca,timed_endpoints,68925
-ragusa_rca,wire_length_um,814080
+ragusa_rca,wire_length_um,819492
 ragusa_rca-b,bench_cycles,25051
 ragusa_rca-b,bench_grants_per_us,3563
-ragusa_rca-b,bench_ignored_raises,4560
-ragusa_rca-b,cell_area_um2,14059.8
+ragusa_rca-b,bench_ignored_raises,7635
+ragusa_rca-b,cell_area_um2,14145.6
 ragusa_rca-b,core_area_um2,33514.5
 ragusa_rca-b,die_area_um2,34426.9
 ragusa_rca-b,excepted_endpoints,27348
 ragusa_rca-b,exceptions,10
-ragusa_rca-b,hold_slack_ns,0.009059
+ragusa_rca-b,hold_slack_ns,0.008805
 ragusa_rca-b,max_delays_ns,10.8928
 ragusa_rca-b,period_ns,0.8928
-ragusa_rca-b,power_mw,280.566
-ragusa_rca-b,setup_slack_ns,0.029945
+ragusa_rca-b,power_mw,280.922
+ragusa_rca-b,setup_slack_ns,0.024144
 ragusa_rca-b,synth_cells,87554
 ragusa_rca-b,timed_endpoints,68927
-ragusa_rca-b,wire_length_um,880645
+ragusa_rca-b,wire_length_um,880999
