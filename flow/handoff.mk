@@ -101,54 +101,71 @@ four_state_final: $(MODEL_DIR)/cells.f
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own corner, so that the fast
 # view gets the fast clock to output. The constraints lose their port driving
-# cell, which the timer would count into every arc of the model.
-VIEWS_DIR = $(PROJECT_ROOT)/build/views
-VIEWS_WORK = $(HANDOFF)/views
+# cell, which the timer would count into every arc of the model. Stepping A's
+# views come from the flow's own results, stepping B's from its variant b.
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+VIEWS_WORK ?= $(HANDOFF)/views
 VIEW_CORNER_ss = slow
 VIEW_CORNER_tt = typ
 VIEW_CORNER_ff = fast
-VIEWS = $(addprefix $(VIEWS_DIR)/ragusa_rca,.gds .lef .v _ss.lib _tt.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+VIEW_FILES = ragusa_rca.gds ragusa_rca.lef ragusa_rca.v ragusa_rca_ss.lib ragusa_rca_tt.lib ragusa_rca_ff.lib \
+  ragusa_rca_ss.spef ragusa_rca_ff.spef ragusa_rca_func.sdc ragusa_rca_shift.sdc
+VIEW_RESULTS_a = $(RESULTS)
+VIEW_RESULTS_b = $(FLOW_BUILD)/results/asap7/ragusa_rca/b
 
-.PHONY: views
-views: $(VIEWS)
-	ls -l $(VIEWS)
+.PHONY: views views_a views_b
+views: views_a views_b
 
 $(VIEWS_WORK)/sdc/common.sdc: constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(dir $@)
 	cp constraints/func.sdc constraints/shift.sdc $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/ragusa_rca_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl
-	mkdir -p $(VIEWS_DIR)
-	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_WORK)/sdc/func.sdc \
-	  LIBS='$(call corner_libs,$(VIEW_CORNER_$*))' LIBERTY=$@ LIBRARY_NAME=ragusa_rca_$* \
-	  $(if $(filter ss,$*),LEF=$(VIEWS_DIR)/ragusa_rca.lef SDC_OUT=$(VIEWS_DIR)/ragusa_rca_func.sdc) \
-	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/$*.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/$*.log | head; exit 1)
-	test -s $@
+# A written SDC must read alone, so it is checked in a fresh timer session
+# with the netlist and the slow Liberty and nothing else.
+define stepping_views
+views_$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEW_FILES))
+	ls -l $$^
 
-$(VIEWS_DIR)/ragusa_rca.lef $(VIEWS_DIR)/ragusa_rca_func.sdc: $(VIEWS_DIR)/ragusa_rca_ss.lib
-	test -s $@
+$(VIEWS_DIR)/$(1)/ragusa_rca_%.lib: $(VIEW_RESULTS_$(1))/6_final.odb $(VIEW_RESULTS_$(1))/6_final.spef $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	DB=$(VIEW_RESULTS_$(1))/6_final.odb SPEF=$(VIEW_RESULTS_$(1))/6_final.spef SDC=$(VIEWS_WORK)/sdc/func.sdc \
+	  LIBS='$$(call corner_libs,$$(VIEW_CORNER_$$*))' LIBERTY=$$@ LIBRARY_NAME=ragusa_rca_$$* \
+	  $$(if $$(filter ss,$$*),LEF=$(VIEWS_DIR)/$(1)/ragusa_rca.lef) \
+	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/$(1)/$$*.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/$(1)/$$*.log | head; exit 1)
+	test -s $$@
 
-$(VIEWS_DIR)/ragusa_rca_shift.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl
-	mkdir -p $(VIEWS_DIR)
-	DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(VIEWS_WORK)/sdc/shift.sdc \
-	  LIBS='$(call corner_libs,slow)' SDC_OUT=$@ \
-	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/shift.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/shift.log | head; exit 1)
-	test -s $@
+$(VIEWS_DIR)/$(1)/ragusa_rca.lef: $(VIEWS_DIR)/$(1)/ragusa_rca_ss.lib
+	test -s $$@
 
-$(VIEWS_DIR)/ragusa_rca.gds: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(1)/ragusa_rca_%.sdc: $(VIEW_RESULTS_$(1))/6_final.odb $(VIEW_RESULTS_$(1))/6_final.spef $(VIEW_RESULTS_$(1))/6_final.v \
+  $(VIEWS_WORK)/sdc/common.sdc scripts/write_views.tcl scripts/check_view_sdc.tcl
+	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
+	rm -f $$@
+	DB=$(VIEW_RESULTS_$(1))/6_final.odb SPEF=$(VIEW_RESULTS_$(1))/6_final.spef SDC=$(VIEWS_WORK)/sdc/$$*.sdc \
+	  LIBS='$$(call corner_libs,slow)' SDC_OUT=$$@.tmp \
+	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/$(1)/$$*_sdc.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/$(1)/$$*_sdc.log | head; exit 1)
+	LIBS='$$(call corner_libs,slow)' NETLIST=$(VIEW_RESULTS_$(1))/6_final.v SDC=$$@.tmp MODE=$$* \
+	  sta -exit -no_init -threads 1 scripts/check_view_sdc.tcl > $(VIEWS_WORK)/$(1)/$$*_sdc_check.log 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|shift mode|/)' $(VIEWS_WORK)/$(1)/$$*_sdc_check.log | tail -n 12; [ $$$$status -eq 0 ]
+	mv $$@.tmp $$@
 
-$(VIEWS_DIR)/ragusa_rca.v: $(FINAL_NETLIST)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(1)/ragusa_rca.gds: $(VIEW_RESULTS_$(1))/6_final.gds
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/ragusa_rca.v: $(VIEW_RESULTS_$(1))/6_final.v
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp $$< $$@
 
 # The kit has one set of extraction rules, so the slow and fast views carry
 # the same extraction.
-$(VIEWS_DIR)/ragusa_rca_ss.spef $(VIEWS_DIR)/ragusa_rca_ff.spef: $(RESULTS)/6_final.spef
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/$(1)/ragusa_rca_ss.spef $(VIEWS_DIR)/$(1)/ragusa_rca_ff.spef: $(VIEW_RESULTS_$(1))/6_final.spef
+	mkdir -p $(VIEWS_DIR)/$(1)
+	cp $$< $$@
+endef
+
+$(foreach stepping,a b,$(eval $(call stepping_views,$(stepping))))
 
 # OWN CHECKS
 # What the requirements ask for and the sign-off run does not measure.
