@@ -8,29 +8,86 @@ ports and registers are specified in :doc:`interface`, and the design in
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views``:
+Each stepping has its own set of views, written from its own routed layout.
+``make views_a`` writes stepping A's into ``build/views/a`` and ``make
+views_b`` writes stepping B's, from the layout that the engineering change
+left, into ``build/views/b``. ``make views`` writes both. The file names are
+the same in both folders.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout
-     - ``ragusa_rca.gds``
-   * - abstract
-     - ``ragusa_rca.lef``
-   * - timing, one file a corner
-     - ``ragusa_rca_ss.lib``, ``ragusa_rca_tt.lib``, ``ragusa_rca_ff.lib``
-   * - netlist
-     - ``ragusa_rca.v`` (scan stitched)
-   * - parasitics
-     - ``ragusa_rca_ss.spef``, ``ragusa_rca_ff.spef``
-   * - constraints
-     - ``ragusa_rca_func.sdc``, ``ragusa_rca_shift.sdc``
+   * - file
+     - content
+     - corner
+     - stepping
+   * - ``ragusa_rca.gds``
+     - layout, cells and macros merged
+     - none
+     - A and B, each its own
+   * - ``ragusa_rca.lef``
+     - abstract: outline, pins, blockages
+     - none
+     - A and B; the two are equal on run 07's layouts, because stepping B
+       keeps the outline and pins
+   * - ``ragusa_rca.v``
+     - final netlist, scan stitched
+     - none
+     - A and B, each its own
+   * - ``ragusa_rca_ss.lib``
+     - timing model, library ``ragusa_rca_ss``
+     - SS (estimate)
+     - A and B, each its own
+   * - ``ragusa_rca_tt.lib``
+     - timing model, library ``ragusa_rca_tt``
+     - TT
+     - A and B, each its own
+   * - ``ragusa_rca_ff.lib``
+     - timing model, library ``ragusa_rca_ff``
+     - FF (estimate)
+     - A and B, each its own
+   * - ``ragusa_rca_ss.spef``, ``ragusa_rca_ff.spef``
+     - parasitics of the routed nets
+     - SS and FF, the same extraction
+     - A and B, each its own
+   * - ``ragusa_rca_func.sdc``
+     - constraints of the functional mode
+     - all
+     - A and B, each its own
+   * - ``ragusa_rca_shift.sdc``
+     - constraints of scan shift
+     - all
+     - A and B, each its own
 
-The timing views are written from a session with one corner loaded each, so
-that the fast view carries the fast clock to output. The macro's Liberty is
-typical only, and every figure that depends on it is an estimate.
+Each timing model is written from a session with its one corner loaded, so
+that the fast model carries the fast clock to output. The kit has one set of
+extraction rules, so the SS and FF parasitics are the same file. The
+register file macro has a typical Liberty only, which every corner loads,
+so the SS and FF models time the macro with typical data and are estimates.
+So is every figure below that depends on the macro's timing or power.
+
+The two steppings' models share their library and cell names, so a session
+loads the models of one stepping only.
+
+The constraints are written by the layout tools from a session that read the
+project's constraints on the routed layout. They source no file and need no
+script of the project or of the sign-off installation. The driving cell at the
+ports is left out. The port budgets count from the clock arrival at one
+register of the block (``-reference_pin``), chosen on that stepping's own
+clock tree, so each SDC belongs to the netlist and parasitics of its own
+stepping. The view target reads every written SDC alone into a fresh OpenSTA
+session with the netlist and the slow Liberty, and fails unless both clocks
+stand on their ports, every register is clocked, every input except
+``rst_core_n`` has a delay and every output has one. ``rst_core_n`` is
+bounded by a maximum delay alone, because it is asynchronous.
+
+Note that OpenSTA passes no clock edge through a clock gate whose test pin is
+held at 1, which is what ``scan_en`` does in shift mode. On run 07's layouts
+the shift constraints leave 3,364 endpoints unconstrained in that timer, for
+each stepping. The project's own shift constraints leave 3,303 in the same
+session on stepping A's netlist. The other 61 are inputs of the AHB front
+end's registers, whose ``clk_fabric`` budgets count from a register behind a
+clock gate. The functional constraints leave no endpoint unconstrained.
 
 Clocks and resets
 -----------------
@@ -95,4 +152,5 @@ shared between the levels, because their drops add: the chip's grid must
 keep its own share below what the block leaves. Sign-off measured 2.17% of
 VDD (15.2 mV) at 280.4 mW with ideal supplies on the 24 M9 straps of each
 net (10.8 um pitch), so the chip may drop about 0.8% up to those straps
-(run 07).
+(run 07). Both figures are estimates, because the macros' power comes from
+their typical Liberty.
