@@ -1,7 +1,4 @@
 #!/bin/bash
-# Landing checks: sign-off's source checks, the full-size flow through
-# detailed routing with its own checks, early sign-off on the placed design
-# and equivalence of the routed netlist.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,6 +22,21 @@ step() {
 
 # SOURCES AND BENCH
 step signoff_function signoff run signoff/ragusa_rca.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
+
+# STEPPING B
+# The patch is applied to a copy of the frozen sources, so a change to rtl/,
+# tb/ or model/ that breaks it fails here. make eco_bench prints one line a
+# run and exits 0 whatever the runs found, so the lines are counted.
+stepping_b_bench() {
+  local output runs passing
+  output=$(make eco_bench 2>&1) || { echo "$output" | tail -n 20; return 1; }
+  echo "$output" | grep -E '^[a-z0-9_]+: '
+  runs=$(echo "$output" | grep -cE '^[a-z0-9_]+: ')
+  passing=$(echo "$output" | grep -E '^[a-z0-9_]+: ' | grep -c ' BENCH PASS ')
+  echo "stepping B bench: $passing of $runs runs pass"
+  [ "$runs" -gt 0 ] && [ "$passing" -eq "$runs" ] && echo "$output" | grep -qE '^raise_hold: .* BENCH PASS '
+}
+step eco_bench stepping_b_bench
 
 # LAYOUT
 step flow make finish def_3_place
