@@ -1,0 +1,90 @@
+Release notes, Ragusa-RCA 1.0
+=============================
+
+Ragusa-RCA is the receive credit allocator of a 1.6 Tb/s NIC: one flat
+ASAP7 block, ``ragusa_rca``, at 1.12 GHz with four lanes, 32 register file
+macros and an AHB-Lite configuration port at 400 MHz. Ports and registers are
+specified in :doc:`interface`, the design in :doc:`specification`, and the
+views and their use in the chip in :doc:`integration`.
+
+Steppings
+---------
+
+Release 1.0 has two steppings with the same ports, pins, pin order, outline
+and clock trees, the ``CTRL`` flop of stepping B excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - contents
+     - views
+   * - A
+     - the RTL frozen at commit b5b8871. ``CTRL.RAISE_HOLD`` reads 0 and
+       ignores writes, and every raise is applied.
+     - ``build/views/a`` (``make views_a``)
+   * - B
+     - stepping A with ``eco/stepping_b.patch``: the ``CTRL`` flop and its
+       decode in the register block, and in each lane's update stage the
+       gate that ignores a raise while the flow's raised bit is set. The
+       change is applied to stepping A's routed layout.
+     - ``build/views/b`` (``make views_b``)
+
+Raise hold
+----------
+
+``CTRL.RAISE_HOLD`` is bit 8 of ``CTRL`` at offset 0x008. It resets to 0, so
+stepping B starts with every raise applied, as stepping A does. Software sets
+it with a word write of 0x00000100 to ``CTRL``, and a read then returns
+0x00000100. In stepping A the same read returns 0.
+
+With the bit set, a raise that finds its flow's raised bit set is ignored
+and the interval stays at its base (step 4 of the event update), and an
+applied raise sets the raised bit.
+The flow's next grant clears it, counted when the lane issues the grant to
+the merge. Clearing ``CTRL.RAISE_HOLD`` stops the hold for later raises.
+The rule is step 7 of the event update in :doc:`specification`, and the
+stepping B bench run ``raise_hold`` checks it against the reference model.
+
+Figures
+-------
+
+The figures of the release come from its final sign-off run.
+
+(figures from the release run)
+
+Known limits
+------------
+
+- Stepping B is not signed off against the requirements' limits for the
+  change (about 100 gates and one flop, under 1% of the instances added or
+  moved, the flop on a scan chain). The patch copies a new synthesis of the
+  changed logic and routes every signal net again.
+- The starting utilization of stepping A, with the scan flops at their own
+  area, is above the specification's 62%, and the layout is being moved to
+  a larger outline.
+- The register file macro has typical timing and power data only. The SS and
+  FF timing models, and every figure that rests on the macro's timing or
+  power, are estimates.
+- Power and static drop count 7.2 mW a macro where the requirements state
+  1.2 mW, because the specification's limit is added to the macro's Liberty
+  power. The drop figure is therefore pessimistic.
+- The SRAM clock offset is set by five delay buffers at the root of the
+  register tree, which adds insertion delay.
+- The ``pending_blocked`` mutant (``drain_read`` stuck at 1) survives the
+  bench of both steppings. That it is equivalent is argued, not proved.
+- Global routing ends with a few gcell edges over the adjusted capacity.
+  Detailed routing closes without violations.
+- Scan flops have no asynchronous reset, and the reset synchronizers are
+  not on a chain.
+- In shift mode the written constraints leave 61 register inputs of the AHB
+  front end untimed in OpenSTA on run 07's layout, because their
+  ``clk_fabric`` budgets count from a register behind a clock gate.
+
+Open items
+----------
+
+- The release run on the final outline, and its figures above.
+- Sign-off of stepping B against the requirements' limits for the change.
+- The interval loop of stepping B has no loop report of its own, because
+  the loop report runs on stepping A.
