@@ -41,7 +41,7 @@ it with a word write of 0x00000100 to ``CTRL``, and a read then returns
 With the bit set, a raise that finds its flow's raised bit set is ignored
 and the interval stays at its base (step 4 of the event update), and an
 applied raise sets the raised bit.
-The flow's next grant clears it, counted when the lane issues the grant to
+The flow's next grant clears it, counted when the lane passes the grant to
 the merge. Clearing ``CTRL.RAISE_HOLD`` stops the hold for later raises.
 The rule is step 7 of the event update in :doc:`specification`, and the
 stepping B bench run ``raise_hold`` checks it against the reference model.
