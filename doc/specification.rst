@@ -528,11 +528,39 @@ The three one-cycle loops:
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized for 62% starting utilization of the
-four-lane synthesis (standard cells and macros over the core): a die of
-262.4 x 131.2 um with a core of 260.24 x 128.84 um. The outline, the macro
-stacks and the channels are derived in the floorplan's run records (runs 04
-and 05) from that synthesis.
+The outline is a 2:1 rectangle sized for 62% starting utilization: the cells
+that placement starts from, at their own area (scan flops, clock gates and tie
+cells included, taps and fill left out), and the macros over the core. The
+four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
+8,989 of macros), so the core is 265.68 x 132.84 um (492 rows) and the die
+267.84 x 135.0 um. Run 10 derives the regions from that netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - reason
+   * - west column
+     - 16.0 um wide
+     - AHB front end, bridge, reset synchronizers and scan ports, about
+       1,150 um2 of cells at 54% of its rows
+   * - north band
+     - 21.6 um (80 rows)
+     - port, broadcast and queue registers, about 2,970 um2 of cells, at 55%
+       of its rows, close to the lanes' density
+   * - lane strip
+     - 62.42 um wide, 111.24 um tall
+     - three macro columns of 8.36 um and two channels of about 18 um, about
+       2,330 um2 of cells a lane at 50% of the rows outside the macros
+   * - macro stack
+     - three macros of 33.6 um on a 38.61 um pitch, with 4.86 um channels
+     - the stack of 110.97 um fills the strip under the north band, and the
+       channels carry horizontal wires across the columns on M2 and M4
+   * - supply mesh
+     - M7 to M9 at a 10.8 um pitch
+     - every macro column has a strap pair within 5.4 um, which kept the
+       drop under 3% (run 05)
 
 - Each lane is a vertical strip under the north band. Its macros stand in
   columns turned so that their pin edges face the lane's logic, and the

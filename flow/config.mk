@@ -19,13 +19,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 export CORNER = WC
 
 # FLOORPLAN
-# Outline from the four-lane synthesis at 62% of the core (cells and macros),
-# 2:1: 20,766 um2 of cells and macros in a 260.24 x 128.84 um core. Lane
-# strips share the core east of the west column.
-export DIE_AREA ?= 0 0 262.4 131.2
-export CORE_AREA ?= 1.08 1.08 261.32 130.12
+# Outline at 62% starting utilization, 2:1, of the cells that placement starts
+# from at their own area (scan flops, clock gates and tie cells included) and
+# the macros: 21,891 um2 in a 265.68 x 132.84 um core. Lane strips share the
+# core east of the west column, under the north band.
+export DIE_AREA ?= 0 0 267.84 135.0
+export CORE_AREA ?= 1.08 1.08 266.76 133.92
 export WEST_COLUMN_WIDTH ?= 16.0
-export NORTH_BAND_HEIGHT ?= 19.2
+export NORTH_BAND_HEIGHT ?= 21.6
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export WEST_PIN_LAYER = M4
 export NORTH_PIN_LAYER = M5
@@ -40,7 +41,7 @@ export MACRO_COLUMN_SIZE = 3
 export MACRO_BACK_GAP = 0.864
 # Horizontal wires cross a lane's macro columns in the channels between the
 # stacked macros (M2 and M4), not only on M6 above them.
-export MACRO_STACK_GAP = 3.24
+export MACRO_STACK_GAP ?= 4.86
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08

@@ -209,7 +209,8 @@ foreach name $west {
 
 # SCAN CHAINS
 proc clock_root {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  # The walk allows for the delay buffers at the register tree's root.
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
