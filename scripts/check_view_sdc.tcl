@@ -33,7 +33,7 @@ proc listed {report} {
 set handle [open $sdc]
 set text [read $handle]
 close $handle
-foreach line [regexp -all -inline -line {^\s*source\M.*$} $text] {
+foreach line [regexp -all -inline -line {^[ \t]*source\M.*$} $text] {
   fail "the constraints source another file: $line"
 }
 
