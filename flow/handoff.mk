@@ -200,9 +200,11 @@ check_final:
 	$(MAKE) --no-print-directory check_6_final
 
 # SIGN-OFF
-# signoff-own runs the project's checks on the results as they stand, and
-# signoff rebuilds everything to GDS first and adds the sign-off run, whose
-# verdict must be SIGNOFF PASS.
+# signoff-own runs the project's checks on the results as they stand. signoff
+# rebuilds everything to GDS first, then runs stepping A's sign-off beside the
+# own checks and stepping B's change, and stepping B's sign-off last. Both
+# sign-off runs compare their figures with runs/signoff.csv, which
+# signoff_record renews after a change that moves them.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff_full
 SIGNOFF_CORES ?= 8
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
@@ -210,14 +212,21 @@ OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=sca
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency \
   loops=loop_slack
 
-.PHONY: signoff signoff-own signoff_run signoff_run_b
+.PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record
 signoff-own:
 	scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS)
 
 signoff_run:
-	signoff run signoff/ragusa_rca.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
+	signoff run signoff/ragusa_rca.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run.log | grep -q '^SIGNOFF PASS'
+
+signoff_record:
+	mkdir -p $(HANDOFF)
+	signoff run signoff/ragusa_rca.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_record.log 2>&1; \
+	  tail -n 1 $(HANDOFF)/signoff_record.log
+	signoff run signoff/ragusa_rca-b.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_record_b.log 2>&1; \
+	  tail -n 1 $(HANDOFF)/signoff_record_b.log
 
 # Stepping B follows from the routed stepping A: the patched bench, the
 # change on the layout, its equivalence with the patched RTL and its own
@@ -226,11 +235,20 @@ SIGNOFF_B_OUT = $(PROJECT_ROOT)/build/signoff_b
 ECO_STEPS = eco_bench=eco_bench eco_layout=eco_layout eco_equivalence=eco_equivalence signoff_run_b=signoff_run_b
 
 signoff_run_b:
-	signoff run signoff/ragusa_rca-b.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \
+	signoff run signoff/ragusa_rca-b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run_b.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run_b.log | grep -q '^SIGNOFF PASS'
 
+# The own checks and stepping B's change run beside stepping A's sign-off,
+# which leaves them 7 of the 15 cores.
 signoff:
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD)
-	mkdir -p $(HANDOFF)
-	scripts/run_steps.sh $(HANDOFF)/steps flow=finish signoff_run=signoff_run $(OWN_STEPS) $(ECO_STEPS)
+	mkdir -p $(HANDOFF)/steps
+	scripts/run_steps.sh $(HANDOFF)/steps flow=finish
+	scripts/run_steps.sh $(HANDOFF)/steps signoff_run=signoff_run > $(HANDOFF)/steps/signoff_a.txt 2>&1 & \
+	  scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS) $(filter-out signoff_run_b=%,$(ECO_STEPS)) \
+	    > $(HANDOFF)/steps/own.txt 2>&1; own=$$?; \
+	  wait $$!; a=$$?; \
+	  cat $(HANDOFF)/steps/signoff_a.txt $(HANDOFF)/steps/own.txt; \
+	  scripts/run_steps.sh $(HANDOFF)/steps signoff_run_b=signoff_run_b; b=$$?; \
+	  [ $$a -eq 0 ] && [ $$own -eq 0 ] && [ $$b -eq 0 ]
