@@ -3,7 +3,7 @@
 # tb/ and model/ stay as frozen. eco_sources applies it, eco_bench runs every
 # bench run and the stepping B run against the patched design, and eco_synth
 # synthesizes the patched RTL with the flow's synthesis script.
-ECO_BUILD = $(PROJECT_ROOT)/build/eco
+ECO_BUILD ?= $(PROJECT_ROOT)/build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCH = $(PROJECT_ROOT)/eco/stepping_b.patch
 ECO_TESTS = $(TESTS) raise_hold
@@ -33,43 +33,55 @@ $(ECO_BUILD)/synth/ragusa_rca.v: $(ECO_SRC)/.patched constraints/func.sdc constr
 eco_synth: $(ECO_BUILD)/synth/ragusa_rca.v
 
 # LAYOUT CHANGE
-# scripts/eco_patch.py finds what the patched synthesis changes against the
-# routed stepping A netlist; flow/eco.tcl applies it to a copy of the routed
-# database as the flow's variant b, whose last steps then write the final
-# database, DEF, netlist, parasitics and GDS of stepping B.
+# flow/eco.tcl changes a copy of the routed stepping A database by hand and
+# routes the changed nets again, which gives variant b's routed database. The
+# flow's finishing steps take it from there to the final results.
 ECO_VARIANT = b
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/ragusa_rca/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_BUILD)/logs/asap7/ragusa_rca/$(ECO_VARIANT)
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) FLOW_SCRIPTS=$(PROJECT_ROOT)/flow \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_CORES) NUM_LANES=$(NUM_LANES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R'
-ECO_LIBS = $(call corner_libs,slow)
 
-.PHONY: eco_patch eco_layout
-eco_patch: $(ECO_BUILD)/patch.tcl
-
-$(ECO_BUILD)/patch.tcl: $(RESULTS)/6_final.v $(ECO_BUILD)/synth/ragusa_rca.v scripts/eco_patch.py
-	python3 scripts/eco_patch.py $(RESULTS)/6_final.v $(ECO_BUILD)/synth/ragusa_rca.v $(ECO_BUILD)/patch.json \
-	  $(ECO_LIBS) > $(ECO_BUILD)/patch.log 2>&1 || (tail -5 $(ECO_BUILD)/patch.log; exit 1)
-	head -4 $(ECO_BUILD)/patch.log
-
-$(ECO_RESULTS)/4_cts.odb: $(ECO_BUILD)/patch.tcl $(RESULTS)/6_final.odb flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/route.guide
+.PHONY: eco_layout
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	cp $(RESULTS)/common.sdc $(ECO_RESULTS)/common.sdc
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=4_2_eco \
-	  ECO_PATCH_TCL=$(ECO_BUILD)/patch.tcl > $(ECO_BUILD)/layout.log 2>&1 || \
-	  (grep -E 'Error|ERROR' $(ECO_BUILD)/layout.log | head; exit 1)
-	grep -E 'FLW-094' $(ECO_BUILD)/layout.log
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco > $(ECO_BUILD)/layout.log 2>&1
+	grep -E 'FLW-09(6[4-9]|7[0-9])' $(ECO_BUILD)/layout.log
+	test -s $@ || (grep -E 'Error|ERROR' $(ECO_BUILD)/layout.log | head; exit 1)
 
-# The flow is told that the changed placement is up to date; the stages after
-# it were removed with the change, so they all run again.
-eco_layout: $(ECO_RESULTS)/4_cts.odb
-	$(ECO_FLOW_MAKE) -o $(ECO_RESULTS)/4_cts.odb -o $(ECO_RESULTS)/4_cts.sdc finish
+# The flow is told that the changed routing is up to date, so only its fill,
+# final report and GDS steps run.
+eco_layout: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW_MAKE) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc finish
+
+# Macros and clock tree cells of stepping B stand where stepping A has them.
+.PHONY: check_eco_frozen
+check_eco_frozen:
+	python3 scripts/check_eco_frozen.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def 'fakeregfile_*'
+
+# SCAN SHIFT
+# Stepping A's chain lengths, with one more flop on the chain that the added
+# register joined, stand in for the stitch log of variant b.
+ECO_STITCH_LOG = $(ECO_BUILD)/stitch.log
+
+$(ECO_STITCH_LOG): $(ECO_RESULTS)/5_route.odb $(STITCH_LOG)
+	chain=`sed -n 's/.*CTRL.RAISE_HOLD joins scan chain \([0-9]*\).*/\1/p' $(ECO_BUILD)/layout.log`; \
+	  test -n "$$chain" && \
+	  awk -v chain=$$chain '/Scan chain [0-9]+:/ { sub(":", "", $$5); print "Scan chain " $$5 ": " $$6 + ($$5 == chain) " flops." }' \
+	  $(STITCH_LOG) > $@
+
+.PHONY: eco_scan_shift
+eco_scan_shift: $(ECO_STITCH_LOG)
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(ECO_STITCH_LOG) \
+	  SCAN_DIR=$(ECO_BUILD)/scan_shift
 
 # EQUIVALENCE
 # The final netlist of stepping B against the patched RTL, by the project's

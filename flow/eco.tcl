@@ -1,228 +1,628 @@
-# STEPPING B ENGINEERING CHANGE
-# Applies the functional patch that scripts/eco_patch.py wrote (ECO_PATCH_TCL)
-# to the routed stepping A database, copied to eco_start.odb of this variant:
-# the patch gates are created and joined to the nets of the layout that carry
-# the same functions, the changed register inputs are moved to them, the
-# added register is clocked from a leaf of its neighbours' tree, and gates
-# that then drive nothing are removed. New cells are placed at the middle of
-# what they connect to and legalized with every other cell locked. The
-# result is this variant's clock-tree-stage database, from which the flow's
-# own global routing, repair, detailed routing and fill take it to GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
-source $::env(ECO_PATCH_TCL)
+
+# The router follows every change of pins and places from here on.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-# Cell for a net that the patch takes inverted.
-set ::eco_inverter INVx1_ASAP7_75t_L
+set ::eco_new_insts {}
+set ::eco_changed_nets [dict create]
+set ::eco_index 0
 
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
+# REGISTERS BY NAME
+# Synthesis appends the register's kind after a dollar sign, which the lookup
+# leaves out.
+set ::registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> register]} {
+    dict set ::registers $register $inst
+  }
 }
 
-proc find_net {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list [db_name $name] $name] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    utl::error FLW 960 "the layout has no register $name"
+  }
+  dict get $::registers $name
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 961 "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc mark {net} {
+  dict set ::eco_changed_nets [$net getName] $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    mark $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  mark $net
+}
+
+# SIGNATURES
+# Nets are told apart by their values over 2,048 random states of the
+# registers, ports and macro outputs, with scan_en held at 0. The cones are
+# evaluated on demand, from each gate's Liberty function.
+set ::width 2048
+set ::mask [expr {(1 << $::width) - 1}]
+expr {srand(20261225)}
+set ::values [dict create]
+set ::leaves [dict create]
+set ::functions [dict create]
+
+proc random_word {} {
+  set word 0
+  for {set i 0} {$i < $::width / 32} {incr i} {
+    set word [expr {($word << 32) | int(rand() * 4294967296.0)}]
+  }
+  return $word
+}
+
+proc leaf {key} {
+  if {![dict exists $::leaves $key]} {
+    dict set ::leaves $key [random_word]
+  }
+  dict get $::leaves $key
+}
+
+proc state {inst} {
+  leaf [$inst getName]
+}
+
+proc gate_function {master pin} {
+  set key "$master/$pin"
+  if {![dict exists $::functions $key]} {
+    set inputs {}
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        lappend inputs [$mterm getName]
+      }
+    }
+    set function ""
+    set lib_pins [get_lib_pins -quiet */$master/$pin]
+    if {[llength $lib_pins]} {
+      set function [[lindex $lib_pins 0] function]
+    }
+    if {$function eq "1"} {
+      dict set ::functions $key [list {} {set ::mask}]
+    } elseif {$function eq "0"} {
+      dict set ::functions $key [list {} {expr 0}]
+    } else {
+      set body $function
+      foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+        if {$token ni $inputs} {
+          set body ""
+          break
+        }
+      }
+      if {$body ne ""} {
+        set body [string map {! ~ * & + |} $body]
+        set body [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $body {$v(\1)}]
+        dict set ::functions $key [list $inputs "expr {($body) & \$::mask}"]
+      } else {
+        dict set ::functions $key {}
+      }
+    }
+  }
+  dict get $::functions $key
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc value {net} {
+  set stack [list $net]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set name [$current getName]
+    if {[dict exists $::values $name]} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    set source [driver $current]
+    if {$source eq "NULL"} {
+      if {$name eq "scan_en" || ![llength [$current getBTerms]]} {
+        dict set ::values $name 0
+      } else {
+        dict set ::values $name [leaf port/$name]
+      }
+      continue
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$source getMTerm] getName]
+    set function [gate_function $master $pin]
+    if {$function eq ""} {
+      switch -- $pin {
+        QN { dict set ::values $name [expr {~[state $inst] & $::mask}] }
+        Q { dict set ::values $name [state $inst] }
+        default { dict set ::values $name [leaf [$inst getName]/$pin] }
+      }
+      continue
+    }
+    lassign $function inputs script
+    set missing {}
+    array unset v
+    foreach input $inputs {
+      set input_net [[$inst findITerm $input] getNet]
+      if {$input_net eq "NULL"} {
+        set v($input) 0
+      } elseif {[dict exists $::values [$input_net getName]]} {
+        set v($input) [dict get $::values [$input_net getName]]
+      } else {
+        lappend missing $input_net
+      }
+    }
+    if {[llength $missing]} {
+      lappend stack {*}$missing
+      continue
+    }
+    dict set ::values $name [eval $script]
+  }
+  dict get $::values [$net getName]
+}
+
+proc registered {name} {
+  state [register $name]
+}
+
+proc invert {word} {
+  expr {~$word & $::mask}
+}
+
+# Nets that feed a net through at most the given number of gates, nearest
+# first; registers and macros end the search.
+proc cone {nets levels} {
+  set found {}
+  set seen [dict create]
+  set front $nets
+  for {set level 0} {$level <= $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      lappend found $net
+      set source [driver $net]
+      if {$source eq "NULL"} continue
+      set inst [$source getInst]
+      if {[gate_function [[$inst getMaster] getName] [[$source getMTerm] getName]] eq ""} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Nets that a net feeds through at most the given number of gates.
+proc fanout {nets levels} {
+  set found $nets
+  set front $nets
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    lappend found {*}$next
+    set front $next
+  }
+  return $found
+}
+
+# The nearest net of the cone that carries the expected value. An inverted
+# copy serves through a new inverter.
+proc find_signal {label nets expected} {
+  set inverted NULL
+  foreach net $nets {
+    set word [value $net]
+    if {$word == $expected} {
+      utl::info FLW 962 "$label is net [$net getName]"
       return $net
     }
-  }
-  utl::error FLW 940 "the layout has no net $name"
-}
-
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list [db_name $name] $name] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
+    if {$inverted eq "NULL" && $word == [invert $expected]} {
+      set inverted $net
     }
   }
-  utl::error FLW 941 "the layout has no instance $name"
-}
-
-proc master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 942 "no cell $name"
+  if {$inverted eq "NULL"} {
+    utl::error FLW 963 "no net carries $label"
   }
-  return $master
+  utl::info FLW 962 "$label is net [$inverted getName], inverted"
+  set output [new_net]
+  new_gate INVx2_ASAP7_75t_L [list A $inverted Y $output]
+  return $output
 }
 
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
+proc reg_net {name pin} {
+  pin_net [register $name] $pin
+}
 
-# NETS OF THE PATCH
-set ::eco_index 0
-set ::eco_new_nets [dict create]
-set ::eco_inverted [dict create]
-set ::eco_new_insts {}
+# NEW CELLS
+proc new_net {} {
+  set net [odb::dbNet_create [ord::get_db_block] eco_b_net_[incr ::eco_index]]
+  mark $net
+  return $net
+}
 
-proc new_net {key} {
-  if {![dict exists $::eco_new_nets $key]} {
-    set net [odb::dbNet_create [ord::get_db_block] eco_b_net_[incr ::eco_index]]
-    dict set ::eco_new_nets $key $net
+proc new_gate {master pins} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco_b_[incr ::eco_index]]
+  foreach {pin net} $pins {
+    connect $inst $pin $net
   }
-  dict get $::eco_new_nets $key
-}
-
-proc new_inst {master_name} {
-  set inst [odb::dbInst_create [ord::get_db_block] [master $master_name] eco_b_[incr ::eco_index]]
   lappend ::eco_new_insts $inst
   return $inst
 }
 
-proc source_net {value} {
-  lassign [split $value :] kind
-  set name [string range $value [expr {[string length $kind] + 1}] end]
-  switch -- $kind {
-    layout { return [find_net $name] }
-    new { return [new_net $name] }
-    inverted {
-      if {![dict exists $::eco_inverted $name]} {
-        set inverter [new_inst $::eco_inverter]
-        set net [odb::dbNet_create [ord::get_db_block] eco_b_net_[incr ::eco_index]]
-        [$inverter findITerm A] connect [find_net $name]
-        [$inverter findITerm Y] connect $net
-        dict set ::eco_inverted $name $net
+proc words {prefix width} {
+  set result {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend result [registered "$prefix\[$i\]"]
+  }
+  return $result
+}
+
+proc mux {select one zero} {
+  expr {($select & $one) | (~$select & $zero & $::mask)}
+}
+
+# Bit-parallel sum of two words, modulo two to their width.
+proc add_words {a b} {
+  set sum {}
+  set carry 0
+  foreach x $a y $b {
+    lappend sum [expr {$x ^ $y ^ $carry}]
+    set carry [expr {($x & $y) | ($x & $carry) | ($y & $carry)}]
+  }
+  return $sum
+}
+
+# CORE RESET
+set scan_mode [value [[$block findBTerm scan_mode] getNet]]
+set reset_pin [value [[$block findBTerm rst_core_n] getNet]]
+set core_reset [invert [expr {($scan_mode & $reset_pin) | (~$scan_mode & [registered u_core_reset_sync.stage2] & $::mask)}]]
+
+# CTRL.RAISE_HOLD REGISTER
+# The register joins the nearest register of the block on its clock leaf
+# and its scan chain, just ahead of it.
+set address {}
+for {set i 0} {$i < 7} {incr i} {
+  lappend address [registered "u_ahb_slave.address\[$i\]"]
+}
+set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridge_core.ack] & $::mask}]
+set store_word [expr {$access & [registered u_ahb_slave.write]}]
+
+set read_register [register {u_bridge_core.read_data[8]}]
+set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 2] $store_word]
+set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 4] $core_reset]
+set address_one [find_signal "address bit 1" [fanout [list [reg_net {u_ahb_slave.address[1]} QN]] 2] [lindex $address 1]]
+
+set neighbour NULL
+set best 0
+lassign [$read_register getLocation] read_x read_y
+dict for {name inst} $::registers {
+  if {![string match u_regs.* $name]} continue
+  set shift_in [$inst findITerm SI]
+  if {$shift_in eq "NULL" || [$shift_in getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $read_x) + abs($y - $read_y)}]
+  if {$neighbour eq "NULL" || $distance < $best} {
+    set neighbour $inst
+    set best $distance
+  }
+}
+set hold_register [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] {u_regs.raise_hold$_SDFFE_PP0P_}]
+lappend ::eco_new_insts $hold_register
+set hold_n [new_net]
+connect $hold_register QN $hold_n
+connect $hold_register CLK [pin_net $neighbour CLK]
+connect $hold_register SE [pin_net $neighbour SE]
+connect $hold_register SI [pin_net $neighbour SI]
+connect $neighbour SI $hold_n
+utl::info FLW 964 "CTRL.RAISE_HOLD is clocked by [[pin_net $neighbour CLK] getName] and shifts into [$neighbour getName]"
+
+# WRITE DECODE AND READ-BACK
+# CTRL is offset 2 of the control space (address bit 6 clear), and the
+# enable is bit 8 of the written word. The bridge's read register loads
+# through a clock gate on the access strobe, so the read-back term needs no
+# strobe of its own.
+set upper_zero [new_net]
+new_gate AND3x1_ASAP7_75t_L [list A [reg_net {u_ahb_slave.address[6]} QN] B [reg_net {u_ahb_slave.address[3]} QN] C [reg_net {u_ahb_slave.address[2]} QN] Y $upper_zero]
+set write_enable [new_net]
+new_gate AND4x1_ASAP7_75t_L [list A $store B $upper_zero C $address_one D [reg_net {u_ahb_slave.address[0]} QN] Y $write_enable]
+set write_enable_n [new_net]
+new_gate INVx1_ASAP7_75t_L [list A $write_enable Y $write_enable_n]
+set hold_d [new_net]
+new_gate AOI221x1_ASAP7_75t_L [list A1 $write_enable A2 [reg_net {u_ahb_slave.write_data[8]} QN] B1 $write_enable_n B2 $hold_n C $reset Y $hold_d]
+connect $hold_register D $hold_d
+set raise_hold [new_net]
+new_gate INVx4_ASAP7_75t_L [list A $hold_n Y $raise_hold]
+
+set read_select [new_net]
+new_gate AND4x1_ASAP7_75t_L [list A $upper_zero B $address_one C [reg_net {u_ahb_slave.address[0]} QN] D $raise_hold Y $read_select]
+set read_d [new_net]
+new_gate OR2x2_ASAP7_75t_L [list A [pin_net $read_register D] B $read_select Y $read_d]
+connect $read_register D $read_d
+
+# LANES
+# The interval register takes the base where a raise is ignored, and the
+# raised bit is set by an applied raise. Both act only where the time stage
+# loads (advance, out of reset), which the enable net of its valid register
+# carries.
+for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} {incr lane} {
+  set prefix "lane\[$lane\].u_lane."
+  set from_time [registered ${prefix}update_from_time]
+  set base_from_time [registered ${prefix}update_base_from_time]
+  set valid_word [registered ${prefix}update_valid]
+  set time_valid_word [registered ${prefix}time_valid]
+  set event_word [expr {~([registered "${prefix}update_op\[0\]"] | [registered "${prefix}update_op\[1\]"]) & $::mask}]
+  set raised_word [mux $from_time [registered ${prefix}time_raised] [registered ${prefix}update_raised]]
+
+  # Raise decision
+  set average {}
+  foreach time_bit [words ${prefix}time_average 12] update_bit [words ${prefix}update_average 12] {
+    lappend average [mux $from_time $time_bit $update_bit]
+  }
+  set quarter {}
+  for {set i 0} {$i < 14} {incr i} {
+    lappend quarter [expr {$i < 10 ? [invert [lindex $average [expr {$i + 2}]]] : $::mask}]
+  }
+  set sum [add_words [add_words [concat $average 0 0] $quarter] [words ${prefix}update_raise_margin 14]]
+  set raise_word [expr {[registered ${prefix}update_drop] | [invert [lindex $sum 13]]}]
+
+  # Load enable of the time stage
+  set valid_register [register ${prefix}time_valid]
+  set valid_d [value [pin_net $valid_register D]]
+  set load NULL
+  foreach net [cone [list [pin_net $valid_register D]] 3] {
+    set word [value $net]
+    if {($word & ~$core_reset) != $word} continue
+    if {[mux $word $valid_word [expr {$time_valid_word & ~$core_reset & $::mask}]] == $valid_d} {
+      set load $net
+      break
+    }
+  }
+  if {$load eq "NULL"} {
+    utl::error FLW 965 "no load enable of lane $lane's time stage"
+  }
+  utl::info FLW 962 "lane $lane load enable is net [$load getName]"
+
+  set interval_registers {}
+  set interval_d {}
+  for {set i 0} {$i < 20} {incr i} {
+    set inst [register "${prefix}time_interval\[$i\]"]
+    lappend interval_registers $inst
+    lappend interval_d [pin_net $inst D]
+  }
+  set interval_cone [cone $interval_d 8]
+  set raise [find_signal "lane $lane raise" $interval_cone $raise_word]
+  set event [find_signal "lane $lane update_event" $interval_cone $event_word]
+  set valid [find_signal "lane $lane update_valid" [cone [list [pin_net $valid_register D]] 3] $valid_word]
+  set raised_register [register ${prefix}time_raised]
+  set raised_cone [cone [list [pin_net $raised_register D]] 4]
+  set raised [find_signal "lane $lane state_raised" $raised_cone $raised_word]
+
+  # Hold select
+  set select [new_net]
+  new_gate AND5x2_ASAP7_75t_L [list A $load B $raise_hold C $raise D $raised E $event Y $select]
+  set select_n [new_net]
+  new_gate INVx3_ASAP7_75t_L [list A $select Y $select_n]
+  for {set i 0} {$i < 20} {incr i} {
+    set inst [lindex $interval_registers $i]
+    set base_word [mux $base_from_time [registered "${prefix}time_interval\[$i\]"] [registered "${prefix}update_base\[$i\]"]]
+    set base [find_signal "lane $lane state_base\[$i\]" [cone [list [lindex $interval_d $i]] 6] $base_word]
+    set d [new_net]
+    new_gate AO22x1_ASAP7_75t_L [list A1 $select A2 $base B1 $select_n B2 [lindex $interval_d $i] Y $d]
+    connect $inst D $d
+  }
+
+  # Raised bit set
+  set applied [new_net]
+  new_gate AND4x1_ASAP7_75t_L [list A $raise_hold B $raise C $valid D $event Y $applied]
+  set raised_or [new_net]
+  new_gate OR2x2_ASAP7_75t_L [list A $raised B $applied Y $raised_or]
+  set moved 0
+  set raised_nets [lmap net $raised_cone {$net getName}]
+  foreach iterm [$raised getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::eco_new_insts $inst] >= 0} continue
+    set output NULL
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} {
+        set output [$other getNet]
       }
-      return [dict get $::eco_inverted $name]
     }
-    default { utl::error FLW 943 "patch source $value is not understood" }
+    if {$output eq "NULL" || [lsearch -exact $raised_nets [$output getName]] < 0} continue
+    connect $inst [[$iterm getMTerm] getName] $raised_or
+    incr moved
+  }
+  if {$moved == 0} {
+    utl::error FLW 966 "lane $lane's raised register reads state_raised through no gate"
   }
 }
+utl::info FLW 967 "[llength $::eco_new_insts] cells added"
 
-# GATES
-foreach gate $eco_gates {
-  lassign $gate name master_name pins outputs
-  set inst [new_inst $master_name]
-  foreach {out_pin out_net} $outputs {
-    [$inst findITerm $out_pin] connect [new_net $out_net]
+# SCAN CHAIN
+# Back from the added register to the chain's scan input, through the
+# chain's registers and the hold buffers between them.
+set net [pin_net $hold_register SI]
+set chain ""
+for {set step 0} {$step < 10000 && $chain eq ""} {incr step} {
+  foreach bterm [$net getBTerms] {
+    regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain
   }
-  foreach {pin value} $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 944 "$master_name has no pin $pin"
-    }
-    $iterm connect [source_net $value]
-  }
-}
-
-# ADDED REGISTERS
-# Clocked from the leaf net of the nearest register of the same module.
-foreach register $eco_added {
-  lassign $register name master_name pins
-  set prefix [lindex [split $name .] 0].
-  set inst [odb::dbInst_create $block [master $master_name] [db_name $name]]
-  lappend ::eco_new_insts $inst
-  set clock_net NULL
-  foreach other [$block getInsts] {
-    if {[string first $prefix [$other getName]] != 0 || $other eq $inst} continue
-    set clock [$other findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    set clock_net [$clock getNet]
-    lassign [$other getLocation] x y
-    $inst setLocation $x $y
-    break
-  }
-  if {$clock_net eq "NULL"} {
-    utl::error FLW 945 "no clocked register of $prefix for $name"
-  }
-  foreach {pin value} $pins {
-    if {[string match clock:* $value]} {
-      [$inst findITerm $pin] connect $clock_net
-    } else {
-      [$inst findITerm $pin] connect [source_net $value]
-    }
+  if {$chain ne ""} break
+  set source [driver $net]
+  if {$source eq "NULL"} break
+  set inst [$source getInst]
+  if {[$inst findITerm SI] ne "NULL"} {
+    set net [pin_net $inst SI]
+  } else {
+    set net [pin_net $inst A]
   }
 }
-
-# CHANGED INPUTS
-set old_net_names {}
-foreach change $eco_changed {
-  lassign $change name pin value
-  if {[lsearch -exact [lmap r $eco_added {lindex $r 0}] $name] >= 0} continue
-  set iterm [[find_inst $name] findITerm $pin]
-  lappend old_net_names [[$iterm getNet] getName]
-  $iterm disconnect
-  $iterm connect [source_net $value]
+if {$chain eq ""} {
+  utl::error FLW 968 "CTRL.RAISE_HOLD is on no scan chain"
 }
-if {[llength $eco_removed]} {
-  utl::error FLW 946 "the patch removes registers ($eco_removed), which this script does not do"
-}
-
-# DEAD GATES
-# Gates whose output now drives nothing go, and then the gates before them.
-proc keeps {inst} {
-  set name [[$inst getMaster] getName]
-  expr {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL|TIE|fakeregfile)} $name] || [$inst isFixed]}
-}
-set removed 0
-set pending $old_net_names
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-  set driver NULL
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads || $driver eq "NULL" || [keeps $driver]} continue
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [[$iterm getNet] getName]
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
-}
-utl::info FLW 947 "[llength $::eco_new_insts] cells added, $removed cells removed"
+utl::info FLW 969 "CTRL.RAISE_HOLD joins scan chain $chain"
 
 # PLACEMENT
-# Each new cell goes to the middle of the placed cells that it connects to:
-# first those of the layout, then, over further passes, new cells placed
-# before, so that chains of new cells settle between their ends. It is then
-# legalized with every other cell locked.
-set placed [dict create]
-foreach pass {1 2 3 4 5 6} {
+# Each new cell goes to the middle of what it connects to, new cells placed
+# before included, and from there to the nearest run of filler sites that is
+# wide enough. Only the fillers under it are removed.
+set ::fill_masters $::env(FILL_CELLS)
+set rows [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict set rows $y [list $x [[$row getSite] getWidth] [$row getOrient]]
+}
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::fill_masters} continue
+  set box [$inst getBBox]
+  dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set runs [dict create]
+dict for {y row_fillers} $fillers {
+  set row_runs {}
+  foreach filler [lsort -integer -index 0 $row_fillers] {
+    lassign $filler x1 x2
+    if {[llength $row_runs] && [lindex $row_runs end 1] == $x1} {
+      lset row_runs end 1 $x2
+    } else {
+      lappend row_runs [list $x1 $x2]
+    }
+  }
+  dict set runs $y $row_runs
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set targets [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $::eco_new_insts {
+    if {[dict exists $targets $inst]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[llength [$net getITerms]] > 40} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
-        set is_new [dict exists $placed $other_inst]
-        if {[lsearch -exact $::eco_new_insts $other_inst] >= 0 && !$is_new} continue
-        lassign [$other_inst getLocation] x y
+        if {[lsearch -exact $::eco_new_insts $other_inst] >= 0} {
+          if {![dict exists $targets $other_inst]} continue
+          lassign [dict get $targets $other_inst] x y
+        } else {
+          lassign [center $other_inst] x y
+        }
         lappend xs $x
         lappend ys $y
       }
     }
     if {[llength $xs]} {
-      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $inst setPlacementStatus PLACED
-      dict set placed $inst 1
+      dict set targets $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
   }
 }
+# The register stands beside the neighbour whose clock leaf it shares.
+dict set targets $hold_register [center $neighbour]
+
+set removed_fillers 0
 foreach inst $::eco_new_insts {
-  if {![dict exists $placed $inst]} {
-    utl::error FLW 949 "[$inst getName] connects to no placed cell"
+  if {![dict exists $targets $inst]} {
+    utl::error FLW 970 "[$inst getName] connects to no placed cell"
   }
+  lassign [dict get $targets $inst] target_x target_y
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set want_x [expr {$target_x - $width / 2}]
+  set want_y [expr {$target_y - $height / 2}]
+  set best ""
+  set best_cost 0
+  set by_distance [lmap y [dict keys $runs] {list [expr {abs($y - $want_y)}] $y}]
+  foreach row [lsort -integer -index 0 $by_distance] {
+    lassign $row dy y
+    if {$best ne "" && $dy >= $best_cost} break
+    lassign [dict get $rows $y] origin site_width
+    foreach run [dict get $runs $y] {
+      lassign $run x1 x2
+      if {$x2 - $x1 < $width} continue
+      set x [expr {$origin + round(double($want_x - $origin) / $site_width) * $site_width}]
+      set x [expr {max($x1, min($x, $x2 - $width))}]
+      set cost [expr {abs($x - $want_x) + $dy}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $x $y]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 971 "no free sites for [$inst getName]"
+  }
+  lassign $best x y
+  $inst setOrient [lindex [dict get $rows $y] 2]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+
+  set kept {}
+  foreach filler [dict get $fillers $y] {
+    lassign $filler x1 x2 filler_inst
+    if {$x1 < $x + $width && $x2 > $x} {
+      odb::dbInst_destroy $filler_inst
+      incr removed_fillers
+    } else {
+      lappend kept $filler
+    }
+  }
+  dict set fillers $y $kept
+  set row_runs {}
+  foreach run [dict get $runs $y] {
+    lassign $run x1 x2
+    if {$x1 <= $x && $x + $width <= $x2} {
+      if {$x > $x1} { lappend row_runs [list $x1 $x] }
+      if {$x2 > $x + $width} { lappend row_runs [list [expr {$x + $width}] $x2] }
+    } else {
+      lappend row_runs $run
+    }
+  }
+  dict set runs $y $row_runs
 }
-global_connect
+utl::info FLW 972 "$removed_fillers filler cells removed"
+
+# Legalization with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::eco_new_insts $inst] >= 0} continue
@@ -235,41 +635,35 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# CLOCK TREES
-# Cells that drive a clock net stay where the tree put them: the flow's
-# repair and legalization after global routing leave them alone.
-set clock_cells 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setPlacementStatus FIRM
-      incr clock_cells
-      break
-    }
-  }
-}
-utl::info FLW 950 "$clock_cells clock tree cells held in place"
+# NEW CELLS' TIMING
+estimate_parasitics -placement
+report_checks -through [get_pins -of_objects [get_cells eco_b_*] -filter "direction == output"] -format end -group_path_count 20
+report_checks -through [get_pins -of_objects [get_cells eco_b_*] -filter "direction == output"] -path_delay min -format end -group_path_count 10
 
-# HAND-OFF TO THE FLOW
-# The layout's signal wires go, and the flow's global routing, repair,
-# detailed routing and fill run on this placement as on a clock tree
-# stage's result. Supply and clock-tree cells, macros and pins stay.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+# ROUTING
+# Only the nets whose pins changed lose their wires; the router routes them
+# again and moves others only where it must.
+set rerouted 0
+dict for {name net} $::eco_changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr unrouted
+    incr rerouted
   }
 }
-utl::info FLW 948 "$unrouted nets lose their wires"
+utl::info FLW 973 "[dict size $::eco_changed_nets] changed nets, $rerouted of them lose their wires"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# FILL AND RESULTS
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # INTERVAL RESERVE
 # The layout held paths into the interval registers 60 ps inside the period
-# for this change's gate on the raise select, which now takes that room.
+# for this change's hold select, which now takes that room.
 unset_path_exceptions -to [get_cells {lane*.u_lane.time_interval*}]
-orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
