@@ -591,6 +591,50 @@ each grant, so synthesis keeps that path. The change for stepping B is the set
 of the bit on an applied raise, the gate that ignores a raise while the bit is
 set, and the enable flop with its register decode.
 
+The change is made by hand on the routed stepping A database, so it is sized
+by the gates it needs there. Synthesis has merged each time stage register's
+load enable, reset and input select into one or two complex gates, and no net
+carries the RTL's ``next_interval``. The hold therefore acts at the register
+input. Each interval bit takes ``state_base`` through a 2:1 select built as
+an AO22, whose select is the AND of the stage's load enable (advance out of
+reset), ``CTRL.RAISE_HOLD``, ``raise``, ``state_raised`` and
+``update_event``. Outside a load the select is 0 and the register keeps what
+stepping A gives it. The raised bit's input gate reads ``state_raised``
+through an OR with the applied raise. The bridge's read register loads
+through a clock gate on the access strobe, so the read-back term needs only
+the offset decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - gates
+     - count
+   * - hold select of a lane
+     - AND5, inverter
+     - 2 x 4
+   * - interval bits
+     - AO22 for each of 20 bits
+     - 20 x 4
+   * - raised bit set
+     - AND4, OR2
+     - 2 x 4
+   * - write decode and register input
+     - AND3 (offset bits 6, 3, 2), AND4, inverter, AOI221
+     - 4
+   * - enable output and read-back
+     - inverter, AND4, OR2
+     - 3
+   * - total
+     - 103 gates and the ``SDFH`` register
+     - 104 cells
+
+The change may add at most 112 cells. This is the 104 above and up to eight
+inverters or buffers, which a rebuilt layout can need where one of the found
+signals is carried only in the opposite polarity. Cells added or moved must
+stay under 1% of stepping A's instances, fillers aside (106,884 in run 07,
+so 1,068 cells).
+
 RTL freeze
 ----------
 

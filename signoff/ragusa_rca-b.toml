@@ -11,16 +11,14 @@ synth = "build/eco/synth/ragusa_rca.v"
 def = "build/flow/results/asap7/ragusa_rca/b/6_final.def"
 gds = "build/flow/results/asap7/ragusa_rca/b/6_final.gds"
 
-# The change keeps the block's ports, pins and outline and its clock trees.
-# Placement is not held: the change removes the cells of the replaced logic
-# and the flow's repair after global routing may move and resize others, and
-# every signal net is routed again. The added register is a new sink of the
-# core clock's tree.
+# The change is made by hand on the routed database (flow/eco.tcl). Ports,
+# pins, outline, clock trees and the place of every cell of stepping A are
+# kept. The added register is the only new sink of the core clock's tree.
 [frozen]
 start = "build/flow/results/asap7/ragusa_rca/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs.raise_hold$_SDFFE_PP0P_"]
-reason = "the CTRL.RAISE_HOLD register is added by the change and clocked from its neighbours' leaf"
+reason = "the CTRL.RAISE_HOLD register is added by the change and joins the clock leaf of its neighbour in the register block"
 
 # STEPPING B TARGETS
 # The stepping B bench run must ignore raises, so that the hold gate is seen
@@ -28,3 +26,22 @@ reason = "the CTRL.RAISE_HOLD register is added by the change and clocked from i
 [[goal]]
 figure = "bench_ignored_raises"
 min = 1
+
+# Size of the change (specification, Stepping B): 103 gates and the register,
+# and up to eight inverters or buffers that a rebuilt layout may need.
+[[goal]]
+figure = "cells_added"
+max = 112
+
+# Cells added or moved stay under 1% of stepping A's 106,884 instances
+# (fillers aside), which is 1,068.
+[[goal]]
+figure = "eco_touched_percent"
+value = "100.0 * (cells_added + cells_moved) / 106884"
+max = 1.0
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
