@@ -238,26 +238,36 @@ proc fanout {nets levels} {
   return $found
 }
 
-# The nearest net of the cone that carries the expected value. An inverted
-# copy serves through a new inverter.
+# The nearest net of the cone that carries the expected value, one driven by
+# a cell of at least one-times drive (no xp) first, since the new loads can
+# lie some way off. An inverted copy serves through a new inverter only where
+# no true copy exists.
+proc weak {net} {
+  set source [driver $net]
+  expr {$source ne "NULL" && [string match *xp* [[[$source getInst] getMaster] getName]]}
+}
+
 proc find_signal {label nets expected} {
-  set inverted NULL
+  set found {}
   foreach net $nets {
     set word [value $net]
     if {$word == $expected} {
-      utl::info FLW 962 "$label is net [$net getName]"
-      return $net
-    }
-    if {$inverted eq "NULL" && $word == [invert $expected]} {
-      set inverted $net
+      lappend found [list [weak $net] $net 0]
+    } elseif {$word == [invert $expected]} {
+      lappend found [list [expr {[weak $net] + 2}] $net 1]
     }
   }
-  if {$inverted eq "NULL"} {
+  if {![llength $found]} {
     utl::error FLW 963 "no net carries $label"
   }
-  utl::info FLW 962 "$label is net [$inverted getName], inverted"
+  lassign [lindex [lsort -integer -index 0 $found] 0] rank net inverted
+  if {!$inverted} {
+    utl::info FLW 962 "$label is net [$net getName]"
+    return $net
+  }
+  utl::info FLW 962 "$label is net [$net getName], inverted"
   set output [new_net]
-  new_gate INVx2_ASAP7_75t_L [list A $inverted Y $output]
+  new_gate INVx2_ASAP7_75t_L [list A $net Y $output]
   return $output
 }
 
@@ -322,7 +332,20 @@ set store_word [expr {$access & [registered u_ahb_slave.write]}]
 set read_register [register {u_bridge_core.read_data[8]}]
 set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 2] $store_word]
 set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 4] $core_reset]
-set address_one [find_signal "address bit 1" [fanout [list [reg_net {u_ahb_slave.address[1]} QN]] 2] [lindex $address 1]]
+
+# Bus bits are taken from the buffers after their registers where there are
+# any. The outputs themselves start paths with little slack to spare.
+proc bus_bit {name inverted} {
+  set output [reg_net $name QN]
+  set word [registered $name]
+  if {$inverted} {
+    set word [invert $word]
+  }
+  find_signal $name [concat [lrange [fanout [list $output] 2] 1 end] [list $output]] $word
+}
+
+set address_one [bus_bit {u_ahb_slave.address[1]} 0]
+set address_zero_n [bus_bit {u_ahb_slave.address[0]} 1]
 
 set neighbour NULL
 set best 0
@@ -354,19 +377,19 @@ utl::info FLW 964 "CTRL.RAISE_HOLD is clocked by [[pin_net $neighbour CLK] getNa
 # through a clock gate on the access strobe, so the read-back term needs no
 # strobe of its own.
 set upper_zero [new_net]
-new_gate AND3x1_ASAP7_75t_L [list A [reg_net {u_ahb_slave.address[6]} QN] B [reg_net {u_ahb_slave.address[3]} QN] C [reg_net {u_ahb_slave.address[2]} QN] Y $upper_zero]
+new_gate AND3x1_ASAP7_75t_L [list A [bus_bit {u_ahb_slave.address[6]} 1] B [bus_bit {u_ahb_slave.address[3]} 1] C [bus_bit {u_ahb_slave.address[2]} 1] Y $upper_zero]
 set write_enable [new_net]
-new_gate AND4x1_ASAP7_75t_L [list A $store B $upper_zero C $address_one D [reg_net {u_ahb_slave.address[0]} QN] Y $write_enable]
+new_gate AND4x1_ASAP7_75t_L [list A $store B $upper_zero C $address_one D $address_zero_n Y $write_enable]
 set write_enable_n [new_net]
 new_gate INVx1_ASAP7_75t_L [list A $write_enable Y $write_enable_n]
 set hold_d [new_net]
-new_gate AOI221x1_ASAP7_75t_L [list A1 $write_enable A2 [reg_net {u_ahb_slave.write_data[8]} QN] B1 $write_enable_n B2 $hold_n C $reset Y $hold_d]
+new_gate AOI221x1_ASAP7_75t_L [list A1 $write_enable A2 [bus_bit {u_ahb_slave.write_data[8]} 1] B1 $write_enable_n B2 $hold_n C $reset Y $hold_d]
 connect $hold_register D $hold_d
 set raise_hold [new_net]
 new_gate INVx4_ASAP7_75t_L [list A $hold_n Y $raise_hold]
 
 set read_select [new_net]
-new_gate AND4x1_ASAP7_75t_L [list A $upper_zero B $address_one C [reg_net {u_ahb_slave.address[0]} QN] D $raise_hold Y $read_select]
+new_gate AND4x1_ASAP7_75t_L [list A $upper_zero B $address_one C $address_zero_n D $raise_hold Y $read_select]
 set read_d [new_net]
 new_gate OR2x2_ASAP7_75t_L [list A [pin_net $read_register D] B $read_select Y $read_d]
 connect $read_register D $read_d
@@ -424,16 +447,25 @@ for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} 
   set interval_cone [cone $interval_d 8]
   set raise [find_signal "lane $lane raise" $interval_cone $raise_word]
   set event [find_signal "lane $lane update_event" $interval_cone $event_word]
-  set valid [find_signal "lane $lane update_valid" [cone [list [pin_net $valid_register D]] 3] $valid_word]
+  # update_valid comes from its register through an inverter of its own.
+  # The layout's true copy is a minimum inverter, which a load across the
+  # lane drove past the slew limit.
+  set valid [new_net]
+  new_gate INVx1_ASAP7_75t_L [list A [reg_net ${prefix}update_valid QN] Y $valid]
   set raised_register [register ${prefix}time_raised]
   set raised_cone [cone [list [pin_net $raised_register D]] 4]
   set raised [find_signal "lane $lane state_raised" $raised_cone $raised_word]
 
   # Hold select
+  # The load enable comes late from the reservation loop, so it meets the
+  # early terms in the last gate before the selects, and the true and the
+  # inverted select are made side by side.
+  set enabled_raise [new_net]
+  new_gate AND3x1_ASAP7_75t_L [list A $raise_hold B $raise C $event Y $enabled_raise]
   set select [new_net]
-  new_gate AND5x2_ASAP7_75t_L [list A $load B $raise_hold C $raise D $raised E $event Y $select]
+  new_gate AND3x4_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select]
   set select_n [new_net]
-  new_gate INVx3_ASAP7_75t_L [list A $select Y $select_n]
+  new_gate NAND3x2_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select_n]
   for {set i 0} {$i < 20} {incr i} {
     set inst [lindex $interval_registers $i]
     set base_word [mux $base_from_time [registered "${prefix}time_interval\[$i\]"] [registered "${prefix}update_base\[$i\]"]]
@@ -444,10 +476,8 @@ for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} 
   }
 
   # Raised bit set
-  set applied [new_net]
-  new_gate AND4x1_ASAP7_75t_L [list A $raise_hold B $raise C $valid D $event Y $applied]
   set raised_or [new_net]
-  new_gate OR2x2_ASAP7_75t_L [list A $raised B $applied Y $raised_or]
+  new_gate AO21x1_ASAP7_75t_L [list A1 $enabled_raise A2 $valid B $raised Y $raised_or]
   set moved 0
   set raised_nets [lmap net $raised_cone {$net getName}]
   foreach iterm [$raised getITerms] {
