@@ -599,10 +599,12 @@ input. Each interval bit takes ``state_base`` through a 2:1 select built as
 an AO22, whose select is the AND of the stage's load enable (advance out of
 reset), ``CTRL.RAISE_HOLD``, ``raise``, ``state_raised`` and
 ``update_event``. Outside a load the select is 0 and the register keeps what
-stepping A gives it. The raised bit's input gate reads ``state_raised``
-through an OR with the applied raise. The bridge's read register loads
-through a clock gate on the access strobe, so the read-back term needs only
-the offset decode.
+stepping A gives it. The load enable arrives late from the reservation loop,
+so the early terms are joined first and the select and its complement are
+made side by side from them. The raised bit's input gate reads
+``state_raised`` through an AO21 that adds the applied raise. The bridge's
+read register loads through a clock gate on the access strobe, so the
+read-back term needs only the offset decode.
 
 .. list-table::
    :header-rows: 1
@@ -611,13 +613,13 @@ the offset decode.
      - gates
      - count
    * - hold select of a lane
-     - AND5, inverter
-     - 2 x 4
+     - AND3 of the early terms, AND3 and NAND3 with the load enable
+     - 3 x 4
    * - interval bits
      - AO22 for each of 20 bits
      - 20 x 4
    * - raised bit set
-     - AND4, OR2
+     - inverter for ``update_valid``, AO21
      - 2 x 4
    * - write decode and register input
      - AND3 (offset bits 6, 3, 2), AND4, inverter, AOI221
@@ -626,10 +628,10 @@ the offset decode.
      - inverter, AND4, OR2
      - 3
    * - total
-     - 103 gates and the ``SDFH`` register
-     - 104 cells
+     - 107 gates and the ``SDFH`` register
+     - 108 cells
 
-The change may add at most 112 cells. This is the 104 above and up to eight
+The change may add at most 116 cells. This is the 108 above and up to eight
 inverters or buffers, which a rebuilt layout can need where one of the found
 signals is carried only in the opposite polarity. Cells added or moved must
 stay under 1% of stepping A's instances, fillers aside (106,884 in run 07,

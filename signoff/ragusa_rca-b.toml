@@ -27,11 +27,11 @@ reason = "the CTRL.RAISE_HOLD register is added by the change and joins the cloc
 figure = "bench_ignored_raises"
 min = 1
 
-# Size of the change (specification, Stepping B): 103 gates and the register,
+# Size of the change (specification, Stepping B): 107 gates and the register,
 # and up to eight inverters or buffers that a rebuilt layout may need.
 [[goal]]
 figure = "cells_added"
-max = 112
+max = 116
 
 # Cells added or moved stay under 1% of stepping A's 106,884 instances
 # (fillers aside), which is 1,068.
