@@ -322,10 +322,6 @@ set core_reset [invert [expr {($scan_mode & $reset_pin) | (~$scan_mode & [regist
 # CTRL.RAISE_HOLD REGISTER
 # The register joins the nearest register of the block on its clock leaf
 # and its scan chain, just ahead of it.
-set address {}
-for {set i 0} {$i < 7} {incr i} {
-  lappend address [registered "u_ahb_slave.address\[$i\]"]
-}
 set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridge_core.ack] & $::mask}]
 set store_word [expr {$access & [registered u_ahb_slave.write]}]
 
@@ -334,7 +330,8 @@ set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 2] $s
 set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 4] $core_reset]
 
 # Bus bits are taken from the buffers after their registers where there are
-# any. The outputs themselves start paths with little slack to spare.
+# any, so that the new loads do not slow the register outputs, which start
+# the existing decode paths.
 proc bus_bit {name inverted} {
   set output [reg_net $name QN]
   set word [registered $name]
