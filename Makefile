@@ -7,6 +7,7 @@ all: finish
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/analysis.mk
 -include tb/bench.mk
 include eco/eco.mk
 

@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
   set root [clock_root [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
   switch -- $root {
-    clk_core { lappend core_flops [list $x $y $inst] }
-    clk_fabric { lappend fabric_flops [list $x $y $inst] }
+    clk_core { lappend core_flops [list $x $y $inst [[$inst findITerm CLK] getNet]] }
+    clk_fabric { lappend fabric_flops [list $x $y $inst [[$inst findITerm CLK] getNet]] }
     default { utl::error FLW 911 "[$inst getName] has no clock port behind its clock pin" }
   }
 }
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 # CHAIN ORDER
 # Core flops are cut into vertical bands of equal count by x, and each band
 # is walked in rows that alternate in direction.
-proc band_order {flops row_pitch} {
+proc row_order {flops row_pitch} {
   set rows [dict create]
   foreach flop $flops {
     dict lappend rows [expr {[lindex $flop 1] / $row_pitch}] $flop
@@ -59,6 +59,31 @@ proc band_order {flops row_pitch} {
       lappend ordered {*}[lsort -integer -index 0 [dict get $rows $row]]
     }
     set flip [expr {!$flip}]
+  }
+  return $ordered
+}
+
+# Flops under one clock gate stay together in the chain, so that a shift
+# path crosses from one gate's branch to another only once for each gate.
+proc band_order {flops row_pitch} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set xs 0
+    set ys 0
+    foreach flop $members {
+      incr xs [lindex $flop 0]
+      incr ys [lindex $flop 1]
+    }
+    set n [llength $members]
+    lappend centres [list [expr {$xs / $n}] [expr {$ys / $n}] $net]
+  }
+  set ordered {}
+  foreach centre [row_order $centres $row_pitch] {
+    lappend ordered {*}[row_order [dict get $groups [lindex $centre 2]] $row_pitch]
   }
   return [lmap flop $ordered { lindex $flop 2 }]
 }
