@@ -326,8 +326,8 @@ set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridg
 set store_word [expr {$access & [registered u_ahb_slave.write]}]
 
 set read_register [register {u_bridge_core.read_data[8]}]
-set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 2] $store_word]
-set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 4] $core_reset]
+set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 3] $store_word]
+set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 6] $core_reset]
 
 # Bus bits are taken from the buffers after their registers where there are
 # any, so that the new loads do not slow the register outputs, which start
