@@ -42,11 +42,16 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # The fabric reset is released synchronously to clk_fabric, as AHB requires.
 set_input_delay {*}$fabric_outside -max 1100 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
-# The core reset is asynchronous and enters through a two-flop synchronizer,
-# so only its wire to the synchronizer and the port gates is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period
+# The core reset is asynchronous and enters through two-flop synchronizers.
+# In shift mode the scan bypass passes the pin on to every core register, so
+# the bound names its ends: the synchronizers and the gates at fb_ready and
+# gnt_valid.
+set core_reset_ends [concat [get_pins {u_core_reset_sync.stage*/RESETN}] \
+  [get_pins {u_ahb_slave.u_core_ready_sync.stage1*/D}] [get_ports {fb_ready gnt_valid[*]}]]
+# Only the wire to the synchronizers and the port gates is bounded.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_ends $core_period
 # An asynchronous input has no hold relation to any clock.
-set_false_path -hold -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_ends
 
 # SCAN PORTS
 # Chains 0 to 14 shift on clk_core and chain 15 on clk_fabric. Their pins get
