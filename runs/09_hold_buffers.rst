@@ -1,5 +1,5 @@
 Run 09: hold buffers by path group, and a scan order by clock gate
-=================================================================
+==================================================================
 
 Run 07's tree stage inserted 3,301 hold buffers, and the repair after global
 routing another 880. We split them by the path that each buffer serves, found
@@ -141,10 +141,10 @@ capture register's late clock, and neither gets pessimism removal, so the
 derate of the whole insertion delay (about 170 ps at FF) counts against the
 input path. With the 10 ps layout reserve, the 8 ps uncertainty and the
 10 ps margin, an input path through its port buffer alone lands near -30 ps
-before repair (``occ_level[102]`` to ``u_occupancy.level[74]``: -29.2 ps) and gets
-three buffers on average. ``PORT_REGISTER_LEAD`` inserted no clock delay in
-run 07, so it plays no part. We leave this group alone: it comes from the
-port budgets and the reserve of run 07, which stays as it is.
+before repair (``occ_level[102]`` to ``u_occupancy.level[74]``: -29.2 ps)
+and gets three buffers on average. ``PORT_REGISTER_LEAD`` inserted no clock
+delay in run 07, so it plays no part. We leave this group alone, because it
+comes from the port budgets and the reserve of run 07, which stays as it is.
 
 Experiments
 -----------
