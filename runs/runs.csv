@@ -14,3 +14,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06,4f7df28,4,final,29.9,0,9.1,112 tracks,0,,stepping B second whole run with a hot flow in every lane: SIGNOFF PASS (29 checks)
 07,092ab41,4,final,50.9,0,8.6,15 tracks,0,,SIGNOFF PASS in a fresh clone with 10 ps input hold reserved in layout; inputs +20.1 ps hold at FF; IR 2.17%
 07,092ab41,4,final,24.1,0,8.8,66 tracks,0,,stepping B on that layout in the same make signoff: SIGNOFF PASS (28 checks); proved equal to patched RTL
+10,b9390db,4,final,53.9,0,7.6,1 tracks,0,,62% outline 267.84 x 135.0 um; 3364 hold buffers at the tree stage; sign-off timing checks only
+10,b0e8d98,4,final,52.2,0,8.0,9 tracks,0,,scan stitched by clock gate: 1452 hold buffers at the tree stage; sign-off timing checks only
