@@ -186,3 +186,42 @@ Second round
      - high
      - The entry stores the turn of the slot it actually takes.
      - bench run ``test=wheel``
+
+Review of the signed-off layout
+-------------------------------
+
+A review of the landed constraints, floorplan scripts, run records, own
+checks and sign-off excerpts of run 07 found the cases below. No flow was run
+for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - U1
+     - The utilization check counted each scan flop at the area of the plain
+       flop it replaced and read 61.96%, but placement starts from the scan
+       flops: at their own area run 07's floorplan is 65.32%, 3.3 points
+       denser than the specification's 62%.
+     - medium
+     - Every cell that placement starts from counts at its own area, and the
+       outline is sized to 62% of that: 267.84 x 135.0 um, with the north
+       band, the stack channels and the lane strips derived again.
+     - ``make check_utilization`` fails run 07's floorplan (65.32%) and
+       passes run 10's (62.03%); run 10
+   * - H1
+     - The tree stage of run 07 added 3,301 hold buffers, 3% of the
+       instances. Five in six sit on scan shift paths between flops under
+       different clock gates, whose uncommon clock path leaves about 8 ps of
+       hold against the repair's 10 ps margin.
+     - low
+     - The scan stitch groups each band's flops by clock gate. The register
+       files' clock offset causes no hold buffer, and a smaller offset
+       added buffers (run 09).
+     - ``make hold_buffers``; runs 09 and 10 (tree stage 3,364 to 1,452
+       buffers on the new outline, scan shift group 2,839 to 922)
