@@ -210,6 +210,18 @@ placement repair again, which gave the same 274 hold buffers.
      - 3 min 32 s (placement repair and tree)
      - 4 min 34 s (placement and tree)
      - 3 min 8 s (placement repair and tree)
+   * - hold buffers added at global routing
+     - 880 (run 07)
+     - 488
+     - not run
+   * - all hold buffers after placement, at global routing
+     - 4,181: 0, 702, 3,428, 51, 0
+     - 1,795: 0, 622, 1,137, 36, 0
+     - not run
+   * - worst setup at SS, global routing
+     - +29.2 ps (run 07)
+     - +21.8 ps
+     - not run
 
 With the stitch by gate, links across clock gates fall from 2,828 to 522
 (``runs/09/scan_links.txt``) and the scan group from 2,749 to 780 buffers.
@@ -217,6 +229,14 @@ The 780 that remain are mostly links between leaves under one large gate
 (508 under 10 ps) and the one crossing at each gate boundary (293). The
 placement's wire length fell slightly (689,357 to 687,352 um after detailed
 placement), and utilization after the tree stage was 68.1% against 68.6%.
+
+We took the stitch by gate on through global routing (3 threads, 36 s).
+Its repair added 488 hold buffers where run 07's added 880, so 1,795 remain
+after placement against 4,181 (``runs/09/grt_base.txt`` and
+``runs/09/grt_stitch.txt``, counted on the placement estimate). Setup slack
+at that stage came out 7.4 ps lower than run 07's, at +21.8 ps. We have not
+looked into whether that follows from the order or from the different
+placement, and it needs watching in the routed run.
 
 The offset of 25 ps takes 35 buffers off the input group, since two fewer
 delay buffers shorten every register's clock, but the scan group grew by 167
@@ -233,8 +253,9 @@ buffers, and a smaller SRAM clock offset added buffers.
 Not checked
 -----------
 
-- The new order was taken only to the tree stage. Global routing, its hold
-  repair, detailed routing and sign-off have not been run on it.
+- The new order was taken through global routing only. Detailed routing
+  and sign-off have not been run on it, and its lower setup slack at global
+  routing is not explained.
 - The chains in the new order were not shifted in simulation, and the
   project's scan checks were not run on it.
 - All runs are on the current outline. The lead's larger outline will move
