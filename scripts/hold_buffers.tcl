@@ -129,7 +129,8 @@ set unconstrained 0
 set other_ends [dict create]
 foreach buffer $buffers {
   lassign $buffer name master cell_area output
-  set path [find_timing_paths -path_delay min -through [get_pins $name/$output] -group_path_count 1]
+  set path [lindex [find_timing_paths -path_delay min -through [get_pins $name/$output] \
+    -group_path_count 1 -sort_by_slack] 0]
   if {![llength $path]} {
     incr unconstrained
     set group other
@@ -161,7 +162,7 @@ set total_area 0.0
 foreach group $groups {
   set slacks {}
   dict for {end_name end} [dict get $ends $group] {
-    set path [find_timing_paths -path_delay min -to $end -group_path_count 1]
+    set path [lindex [find_timing_paths -path_delay min -to $end -group_path_count 1 -sort_by_slack] 0]
     if {[llength $path]} {
       lappend slacks [get_property $path slack]
     }
