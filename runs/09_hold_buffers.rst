@@ -238,6 +238,43 @@ at that stage came out 7.4 ps lower than run 07's, at +21.8 ps. We have not
 looked into whether that follows from the order or from the different
 placement, and it needs watching in the routed run.
 
+We then routed it and ran the finish stage (3 threads, 74 s for both). The
+figures below are the flow's own final report, with the layout constraints,
+next to run 07's, and one setup figure from the open timer (``sta``) with
+sign-off's functional constraints on the flow's extraction. Run 07's sign-off
+extraction gave +50.9 ps on the same layout, so only the difference counts. Routing and the finish stage add no hold buffers in
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, layout constraints
+     - run 07
+     - stitch by gate
+   * - hold buffers after placement
+     - 4,181
+     - 1,795
+   * - worst hold at FF (``make hold_buffers`` with the SPEF)
+     - +6.1 ps, input
+     - +9.3 ps, input
+   * - worst hold, the flow's final report
+     - +4.8 ps
+     - +8.9 ps
+   * - worst setup, the flow's final report
+     - +37.9 ps
+     - +19.6 ps (``lane[2].u_lane.time_interval[1]`` to
+       ``inspect_word_register[41]``)
+   * - worst setup at SS, functional constraints, open timer on the flow's
+       SPEF
+     - +38.1 ps
+     - +20.6 ps
+   * - router violations
+     - 0
+     - 0
+   * - wire length
+     - 819,492 um
+     - 796,920 um
+
 The offset of 25 ps takes 35 buffers off the input group, since two fewer
 delay buffers shorten every register's clock, but the scan group grew by 167
 and the total by 133. It is worse, and the offset stays at 40 ps.
@@ -246,16 +283,18 @@ Fix
 ---
 
 We propose the stitch by gate for ``flow/scan_stitch.tcl``, as in
-``runs/09/scan_stitch_by_gate.diff``. It changes no flow variable. No
+``runs/09/scan_stitch_by_gate.diff``. It changes no flow variable. Before it
+is adopted, a sign-off timing run on its routed layout must show whether the
+lower setup slack is real. No
 setting of the clock plan needs to change: the register files cause no hold
 buffers, and a smaller SRAM clock offset added buffers.
 
 Not checked
 -----------
 
-- The new order was taken through global routing only. Detailed routing
-  and sign-off have not been run on it, and its lower setup slack at global
-  routing is not explained.
+- Sign-off has not been run on the new order. Its routed setup slack in the
+  flow's report is 18.3 ps lower than run 07's, on a lane path that has no
+  scan link in it, and we have not found why.
 - The chains in the new order were not shifted in simulation, and the
   project's scan checks were not run on it.
 - All runs are on the current outline. The lead's larger outline will move
