@@ -242,8 +242,8 @@ We then routed it and ran the finish stage (3 threads, 74 s for both). The
 figures below are the flow's own final report, with the layout constraints,
 next to run 07's, and one setup figure from the open timer (``sta``) with
 sign-off's functional constraints on the flow's extraction. Run 07's sign-off
-extraction gave +50.9 ps on the same layout, so only the difference counts. Routing and the finish stage add no hold buffers in
-either.
+extraction gave +50.9 ps on the same layout, so only the difference counts.
+Routing and the finish stage add no hold buffers in either.
 
 .. list-table::
    :header-rows: 1
