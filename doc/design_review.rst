@@ -225,3 +225,17 @@ for the review itself.
        added buffers (run 09).
      - ``make hold_buffers``; runs 09 and 10 (tree stage 3,364 to 1,452
        buffers on the new outline, scan shift group 2,839 to 922)
+   * - X1
+     - Sign-off counted 10 exceptions covering 27,342 of the 96,267
+       endpoints it times. In shift mode the scan bypass passes
+       ``rst_core_n`` to every core register, so its bound of one core
+       period applied to 11,763 endpoints, 811 of them on their worst path,
+       where its reason names only the synchronizers and the port gates.
+     - medium
+     - The reset bound and its hold cut name their ends: the synchronizers'
+       clear pins, the front end's core-state synchronizer, ``fb_ready`` and
+       ``gnt_valid``. The clock crossings already start only at the
+       handshake and held-bus registers. Each exception's command, cover and
+       reason are in run 08, with the cases that no assertion covers.
+     - run 08 (reset bound 11,763 to 8 endpoints in shift mode, by the
+       timer); sign-off's exceptions, constrained and sdc checks of run 11

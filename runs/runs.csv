@@ -14,5 +14,9 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06,4f7df28,4,final,29.9,0,9.1,112 tracks,0,,stepping B second whole run with a hot flow in every lane: SIGNOFF PASS (29 checks)
 07,092ab41,4,final,50.9,0,8.6,15 tracks,0,,SIGNOFF PASS in a fresh clone with 10 ps input hold reserved in layout; inputs +20.1 ps hold at FF; IR 2.17%
 07,092ab41,4,final,24.1,0,8.8,66 tracks,0,,stepping B on that layout in the same make signoff: SIGNOFF PASS (28 checks); proved equal to patched RTL
+08,00dc8aa,4,final,,,,,,,exception cover on run 07's netlist: reset bound 11763 endpoints in shift narrowed to 8 (timer count; sign-off not run)
+09,092ab41,4,cts,44.6,0,10.1,,,,run 07 settings repeated: 3301 hold buffers at the tree stage (2749 on scan shift paths)
+09,fbf7a7e,4,cts,49.4,0,10.0,,,,scan stitched by clock gate on the old outline: 1307 hold buffers at the tree stage
+09,092ab41,4,cts,48.5,0,10.5,,,,SRAM clock offset 25 ps: 3434 hold buffers; worse and dropped
 10,b9390db,4,final,53.9,0,7.6,1 tracks,0,,62% outline 267.84 x 135.0 um; 3364 hold buffers at the tree stage; sign-off timing checks only
 10,b0e8d98,4,final,52.2,0,8.0,9 tracks,0,,scan stitched by clock gate: 1452 hold buffers at the tree stage; sign-off timing checks only
