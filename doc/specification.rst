@@ -634,8 +634,8 @@ read-back term needs only the offset decode.
 The change may add at most 116 cells. This is the 108 above and up to eight
 inverters or buffers, which a rebuilt layout can need where one of the found
 signals is carried only in the opposite polarity. Cells added or moved must
-stay under 1% of stepping A's instances, fillers aside (106,884 in run 07,
-so 1,068 cells).
+stay under 1% of stepping A's instances, fill and decap cells aside
+(103,359 on the 62% outline of runs 10 and 11, so 1,033 cells).
 
 RTL freeze
 ----------

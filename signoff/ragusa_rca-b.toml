@@ -33,11 +33,11 @@ min = 1
 figure = "cells_added"
 max = 116
 
-# Cells added or moved stay under 1% of stepping A's 106,884 instances
-# (fillers aside), which is 1,068.
+# Cells added or moved stay under 1% of stepping A's 103,359 instances
+# (fill and decap cells aside), which is 1,033.
 [[goal]]
 figure = "eco_touched_percent"
-value = "100.0 * (cells_added + cells_moved) / 106884"
+value = "100.0 * (cells_added + cells_moved) / 103359"
 max = 1.0
 
 [[goal]]
