@@ -20,9 +20,17 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES)
 	cp Makefile $(ECO_SRC)/Makefile
 	touch $@
 
+# The bench's compare prints one line a run and exits 0 whatever the runs
+# found, so the lines are counted.
 eco_bench: $(ECO_SRC)/.patched
+	mkdir -p $(ECO_BUILD)/tb
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(PROJECT_ROOT)/tb/bench.mk \
-	  SIM_VERILATE='$(SIM_VERILATE)' BENCH_DIR=$(ECO_BUILD)/tb TESTS='$(ECO_TESTS)' compare
+	  SIM_VERILATE='$(SIM_VERILATE)' BENCH_DIR=$(ECO_BUILD)/tb TESTS='$(ECO_TESTS)' compare > $(ECO_BUILD)/tb/compare.log
+	cat $(ECO_BUILD)/tb/compare.log
+	@runs=`grep -cE '^[a-z0-9_]+: ' $(ECO_BUILD)/tb/compare.log`; \
+	  passing=`grep -E '^[a-z0-9_]+: ' $(ECO_BUILD)/tb/compare.log | grep -c ' BENCH PASS '`; \
+	  echo "stepping B bench: $$passing of $$runs runs pass"; \
+	  [ $$runs -eq $(words $(ECO_TESTS)) ] && [ $$passing -eq $$runs ]
 
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 $(ECO_BUILD)/synth/ragusa_rca.v: $(ECO_SRC)/.patched constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT)
