@@ -239,3 +239,37 @@ for the review itself.
        reason are in run 08, with the cases that no assertion covers.
      - run 08 (reset bound 11,763 to 8 endpoints in shift mode, by the
        timer); sign-off's exceptions, constrained and sdc checks of run 11
+   * - E1
+     - Stepping B's change copied 3,033 gates of a new synthesis into the
+       routed layout. Against stepping A, sign-off's frozen check counted
+       6,057 cells added, 3,425 removed, 6,406 resized, 6,597 moved and
+       56,664 nets rerouted (run 06), and the new register was on no scan
+       chain. The requirements allow about 100 gates and one flop, under 1%
+       of the instances added or moved.
+     - high
+     - The change is a gate-level script on the routed database: 107 gates
+       and the register, found by query from kept register names, placed
+       on free sites with only their neighbours legalized, routed
+       incrementally, and the register stitched into an existing chain on
+       an existing leaf (specification, Stepping B). Stepping B's sign-off
+       holds the limits as goals.
+     - sign-off of ``signoff/ragusa_rca-b.toml`` (frozen, goals, equiv and
+       rtl), ``make check_eco_frozen`` and ``make eco_scan_shift``; run 11
+   * - V1
+     - ``make views`` built stepping A's hand-off views only, and the
+       written SDC could source a file that the integrator does not have.
+     - medium
+     - ``make views_a`` and ``make views_b`` write each stepping's GDS,
+       LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC for
+       both modes, listed in the integration notes, each SDC read alone
+       into a fresh timer session.
+     - ``make views`` in run 11
+   * - D1
+     - The requirements ask for a record of each restructuring decision,
+       and the decisions were spread over the specification and the run
+       records.
+     - low
+     - ``doc/restructuring.rst`` lists each change for the two one-cycle
+       loops, the stages and the lane count, with its run and the figures
+       before and after.
+     - the record's runs
