@@ -1,32 +1,33 @@
 name,figure,value
 ragusa_rca,bench_cycles,25051
 ragusa_rca,bench_grants_per_us,3563
-ragusa_rca,cell_area_um2,13880.7
-ragusa_rca,core_area_um2,33514.5
-ragusa_rca,die_area_um2,34426.9
-ragusa_rca,excepted_endpoints,27342
+ragusa_rca,cell_area_um2,13630.4
+ragusa_rca,core_area_um2,35292.9
+ragusa_rca,die_area_um2,36158.4
+ragusa_rca,excepted_endpoints,3830
 ragusa_rca,exceptions,10
-ragusa_rca,hold_slack_ns,0.008631
+ragusa_rca,hold_slack_ns,0.00875
 ragusa_rca,max_delays_ns,10.8928
 ragusa_rca,period_ns,0.8928
-ragusa_rca,power_mw,280.424
-ragusa_rca,setup_slack_ns,0.050923
+ragusa_rca,power_mw,279.537
+ragusa_rca,setup_slack_ns,0.036341
 ragusa_rca,synth_cells,87365
-ragusa_rca,timed_endpoints,68925
-ragusa_rca,wire_length_um,819492
+ragusa_rca,timed_endpoints,68924
+ragusa_rca,wire_length_um,804243
 ragusa_rca-b,bench_cycles,25051
 ragusa_rca-b,bench_grants_per_us,3563
 ragusa_rca-b,bench_ignored_raises,7635
-ragusa_rca-b,cell_area_um2,14145.6
-ragusa_rca-b,core_area_um2,33514.5
-ragusa_rca-b,die_area_um2,34426.9
-ragusa_rca-b,excepted_endpoints,27348
+ragusa_rca-b,cell_area_um2,13644.9
+ragusa_rca-b,core_area_um2,35292.9
+ragusa_rca-b,die_area_um2,36158.4
+ragusa_rca-b,eco_touched_percent,0.10449
+ragusa_rca-b,excepted_endpoints,3834
 ragusa_rca-b,exceptions,10
-ragusa_rca-b,hold_slack_ns,0.008805
+ragusa_rca-b,hold_slack_ns,0.00875
 ragusa_rca-b,max_delays_ns,10.8928
 ragusa_rca-b,period_ns,0.8928
-ragusa_rca-b,power_mw,280.922
-ragusa_rca-b,setup_slack_ns,0.024144
+ragusa_rca-b,power_mw,279.549
+ragusa_rca-b,setup_slack_ns,0.028754
 ragusa_rca-b,synth_cells,87554
-ragusa_rca-b,timed_endpoints,68927
-ragusa_rca-b,wire_length_um,880999
+ragusa_rca-b,timed_endpoints,68928
+ragusa_rca-b,wire_length_um,807115
