@@ -128,8 +128,8 @@ Port timing
 
 The delays count from the mean clock arrival at the block's port registers.
 Each minimum delay is 0 ps. The layout repairs hold on every input against
-10 ps less, and sign-off's extraction at FF left the input paths 20.1 ps of
-hold or more (run 07).
+10 ps less, and sign-off's extraction at FF left the input paths 16.7 ps of
+hold or more (run 11).
 Every input is registered beside its pin and every output comes from a
 flip-flop beside its pin.
 
@@ -149,8 +149,8 @@ Power
 The block is held to a static drop of 3% on each rail, with its supply fed
 at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is
 shared between the levels, because their drops add: the chip's grid must
-keep its own share below what the block leaves. Sign-off measured 2.17% of
-VDD (15.2 mV) at 280.4 mW with ideal supplies on the 24 M9 straps of each
-net (10.8 um pitch), so the chip may drop about 0.8% up to those straps
-(run 07). Both figures are estimates, because the macros' power comes from
+keep its own share below what the block leaves. Sign-off measured 1.56%
+(10.9 mV, on VSS) at 279.5 mW with ideal supplies on the M9 straps of each
+net (10.8 um pitch), so the chip may drop about 1.4% up to those straps
+(run 11). Both figures are estimates, because the macros' power comes from
 their typical Liberty.

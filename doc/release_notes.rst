@@ -56,20 +56,13 @@ The figures of the release come from its final sign-off run.
 Known limits
 ------------
 
-- Stepping B is not signed off against the requirements' limits for the
-  change (about 100 gates and one flop, under 1% of the instances added or
-  moved, the flop on a scan chain). The patch copies a new synthesis of the
-  changed logic and routes every signal net again.
-- The starting utilization of stepping A, with the scan flops at their own
-  area, is above the specification's 62%, and the layout is being moved to
-  a larger outline.
 - The register file macro has typical timing and power data only. The SS and
   FF timing models, and every figure that rests on the macro's timing or
   power, are estimates.
 - Power and static drop count 7.2 mW a macro where the requirements state
   1.2 mW, because the specification's limit is added to the macro's Liberty
   power. The drop figure is therefore pessimistic.
-- The SRAM clock offset is set by five delay buffers at the root of the
+- The SRAM clock offset is set by four delay buffers at the root of the
   register tree, which adds insertion delay.
 - The ``pending_blocked`` mutant (``drain_read`` stuck at 1) survives the
   bench of both steppings. That it is equivalent is argued, not proved.
@@ -78,13 +71,15 @@ Known limits
 - Scan flops have no asynchronous reset, and the reset synchronizers are
   not on a chain.
 - In shift mode the written constraints leave 61 register inputs of the AHB
-  front end untimed in OpenSTA on run 07's layout, because their
+  front end untimed in OpenSTA, because their
   ``clk_fabric`` budgets count from a register behind a clock gate.
 
 Open items
 ----------
 
-- The release run on the final outline, and its figures above.
-- Sign-off of stepping B against the requirements' limits for the change.
+- The release run (``signoff run --release`` on both configurations) and
+  its figures above.
 - The interval loop of stepping B has no loop report of its own, because
   the loop report runs on stepping A.
+- No bench assertion or proof covers the case analysis of either mode, or
+  the stability of the bridge's held buses during the handshake.

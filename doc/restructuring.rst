@@ -117,11 +117,14 @@ measured.
    * - Stepping B gate in the interval loop (patch ``eco/stepping_b.patch``,
        commit be3641c): a raise that finds the raised bit set is ignored,
        and an applied raise sets it. The change on the routed layout
-       (commit 8174e0e) releases the 60 ps held on the loop.
+       (commit 8174e0e, a gate-level script since commit c2adb73) releases
+       the 60 ps held on the loop.
      - ``CTRL.RAISE_HOLD``.
-     - runs/06, runs/07
+     - runs/06, runs/07, runs/11
      - stepping A: +50.9 ps worst at sign-off, interval loop +107.7 ps
-       routed (run 07)
-     - stepping B: +24.1 ps worst at sign-off (run 07), +29.9 ps on run
-       05's layout (run 06). The interval loop of stepping B was not
-       measured, because the loop report runs on stepping A only
+       routed (run 07); +36.3 ps worst at sign-off (run 11)
+     - stepping B: +24.1 ps worst at sign-off with the copied synthesis
+       (run 07), +29.9 ps on run 05's layout (run 06); +28.8 ps with the
+       gate-level change of 108 cells (run 11). The interval loop of
+       stepping B was not measured, because the loop report runs on
+       stepping A only

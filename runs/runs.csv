@@ -20,3 +20,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,092ab41,4,cts,48.5,0,10.5,,,,SRAM clock offset 25 ps: 3434 hold buffers; worse and dropped
 10,b9390db,4,final,53.9,0,7.6,1 tracks,0,,62% outline 267.84 x 135.0 um; 3364 hold buffers at the tree stage; sign-off timing checks only
 10,b0e8d98,4,final,52.2,0,8.0,9 tracks,0,,scan stitched by clock gate: 1452 hold buffers at the tree stage; sign-off timing checks only
+10,bc399ad,4,final,36.3,0,8.8,12 tracks,0,,run 10c: narrowed reset bound on the 62% outline; signoff --record SIGNOFF PASS (28 checks); excepted endpoints 3830
+11,2f1de53,4,final,28.8,0,8.8,,0,,stepping B gate-level change on run 10c: 108 cells added 0 moved; signoff --record SIGNOFF PASS (29 checks)
