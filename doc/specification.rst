@@ -591,7 +591,7 @@ each grant, so synthesis keeps that path. The change for stepping B is the set
 of the bit on an applied raise, the gate that ignores a raise while the bit is
 set, and the enable flop with its register decode.
 
-The change is made by hand on the routed stepping A database, so it is sized
+The change is a script on the routed stepping A database, so it is sized
 by the gates it needs there. Synthesis has merged each time stage register's
 load enable, reset and input select into one or two complex gates, and no net
 carries the RTL's ``next_interval``. The hold therefore acts at the register

@@ -41,7 +41,7 @@ $(ECO_BUILD)/synth/ragusa_rca.v: $(ECO_SRC)/.patched constraints/func.sdc constr
 eco_synth: $(ECO_BUILD)/synth/ragusa_rca.v
 
 # LAYOUT CHANGE
-# flow/eco.tcl changes a copy of the routed stepping A database by hand and
+# flow/eco.tcl changes a copy of the routed stepping A database gate by gate and
 # routes the changed nets again, which gives variant b's routed database. The
 # flow's finishing steps take it from there to the final results.
 ECO_VARIANT = b

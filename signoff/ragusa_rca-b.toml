@@ -11,7 +11,7 @@ synth = "build/eco/synth/ragusa_rca.v"
 def = "build/flow/results/asap7/ragusa_rca/b/6_final.def"
 gds = "build/flow/results/asap7/ragusa_rca/b/6_final.gds"
 
-# The change is made by hand on the routed database (flow/eco.tcl). Ports,
+# The change is a gate-level script on the routed database (flow/eco.tcl). Ports,
 # pins, outline, clock trees and the place of every cell of stepping A are
 # kept. The added register is the only new sink of the core clock's tree.
 [frozen]
