@@ -95,4 +95,21 @@ Whole run
 ---------
 
 ``make signoff`` in a fresh clone of commit 2f1de53 with an empty build folder
-was started after the recorded runs. Its result is added here when it ends.
+rebuilt the same final netlists of both steppings as the recorded runs
+(equal checksums). All 19 own checks and stepping B steps passed beside
+stepping A's sign-off run (``runs/11/own_checks.txt``):
+
+- utilization 62.03%, floorplan and pin sides placed and final, routed;
+- clocks in both modes at SS, TT and FF: clk_core skew 17.3 to 25.9 ps,
+  worst clock-pin slew 42.7 ps, SRAM clock offset at least 35.9 ps at FF
+  (``runs/11/clocks.txt``);
+- SLVT 3.69% of 96,304 standard cells; insert latency judged on 74,126
+  events with no miss;
+- loop slack at SS, routed: interval loop +89.4 ps (60 ps kept for stepping
+  B), reservation loop +43.9 ps (``runs/11/loop_slack.txt``);
+- scan shift through all 16 chains of both steppings, the four-state run,
+  equivalence of both netlists of stepping A, and of stepping B's with the
+  patched RTL;
+- both steppings' views, with each written SDC read alone.
+
+The sign-off runs' results are added here when they end.
