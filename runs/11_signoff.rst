@@ -112,4 +112,10 @@ stepping A's sign-off run (``runs/11/own_checks.txt``):
   patched RTL;
 - both steppings' views, with each written SDC read alone.
 
-The sign-off runs' results are added here when they end.
+Stepping A's sign-off in the whole run: SIGNOFF PASS, 28 checks, in 77
+minutes beside the own checks (``runs/11/signoff_run_a.txt``). Its record
+check passed 17 of 17 figures against ``runs/signoff.csv``, and the goals
+check passed the die area (36,158 um2, at most 36,400). The clone had no
+lock to compare with, and the lock check passes in the project's own
+checkout (the recorded run). Stepping B's sign-off runs after it, and its
+result is added here when it ends.
