@@ -117,5 +117,7 @@ minutes beside the own checks (``runs/11/signoff_run_a.txt``). Its record
 check passed 17 of 17 figures against ``runs/signoff.csv``, and the goals
 check passed the die area (36,158 um2, at most 36,400). The clone had no
 lock to compare with, and the lock check passes in the project's own
-checkout (the recorded run). Stepping B's sign-off runs after it, and its
-result is added here when it ends.
+checkout (the recorded run). Stepping B's sign-off followed: SIGNOFF PASS,
+29 checks, in 60 minutes (``runs/11/signoff_run_b.txt``), its record check
+19 of 19 and its goals 5 of 5 (108 cells added, 0.10% added or moved, 7,635
+ignored raises). The whole ``make signoff`` took 142 minutes on 8 cores.

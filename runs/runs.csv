@@ -22,3 +22,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10,b0e8d98,4,final,52.2,0,8.0,9 tracks,0,,scan stitched by clock gate: 1452 hold buffers at the tree stage; sign-off timing checks only
 10,bc399ad,4,final,36.3,0,8.8,12 tracks,0,,run 10c: narrowed reset bound on the 62% outline; signoff --record SIGNOFF PASS (28 checks); excepted endpoints 3830
 11,2f1de53,4,final,28.8,0,8.8,,0,,stepping B gate-level change on run 10c: 108 cells added 0 moved; signoff --record SIGNOFF PASS (29 checks)
+11,2f1de53,4,signoff,36.3,0,8.8,12 tracks,0,,make signoff in a fresh clone: stepping A SIGNOFF PASS (28 checks; record 17 of 17); 19 own checks and stepping B steps pass
+11,2f1de53,4,signoff,28.8,0,8.8,,0,,same run: stepping B SIGNOFF PASS (29 checks; goals 5 of 5; record 19 of 19); 142 minutes in all
