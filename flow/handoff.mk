@@ -207,17 +207,20 @@ check_final:
 # signoff_record renews after a change that moves them.
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff_full
 SIGNOFF_CORES ?= 8
+# make release sets this to --release: the same whole build and checks, with
+# sign-off's release bars on both configurations.
+SIGNOFF_FLAGS ?=
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency \
   loops=loop_slack
 
-.PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record
+.PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record release
 signoff-own:
 	scripts/run_steps.sh $(HANDOFF)/steps $(OWN_STEPS)
 
 signoff_run:
-	signoff run signoff/ragusa_rca.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
+	signoff run signoff/ragusa_rca.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(HANDOFF)/signoff_run.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
@@ -238,7 +241,7 @@ ECO_STEPS = eco_bench=eco_bench eco_synth=eco_synth eco_layout=eco_layout eco_eq
   eco_scan_shift=eco_scan_shift eco_frozen=check_eco_frozen views=views signoff_run_b=signoff_run_b
 
 signoff_run_b:
-	signoff run signoff/ragusa_rca-b.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \
+	signoff run signoff/ragusa_rca-b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \
 	  status=$$?; tail -n 1 $(HANDOFF)/signoff_run_b.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(HANDOFF)/signoff_run_b.log | grep -q '^SIGNOFF PASS'
 
@@ -255,3 +258,8 @@ signoff:
 	  cat $(HANDOFF)/steps/signoff_a.txt $(HANDOFF)/steps/own.txt; \
 	  scripts/run_steps.sh $(HANDOFF)/steps signoff_run_b=signoff_run_b; b=$$?; \
 	  [ $$a -eq 0 ] && [ $$own -eq 0 ] && [ $$b -eq 0 ]
+
+# A release is the whole make signoff of a fresh clone with an empty build
+# folder, both sign-off runs under the release bars, where nothing may be open.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
