@@ -238,7 +238,8 @@ for the review itself.
        handshake and held-bus registers. Each exception's command, cover and
        reason are in run 08, with the cases that no assertion covers.
      - run 08 (reset bound 11,763 to 8 endpoints in shift mode, by the
-       timer); sign-off's exceptions, constrained and sdc checks of run 11
+       timer); sign-off's exceptions, constrained and sdc checks of runs
+       11 and 12
    * - E1
      - Stepping B's change copied 3,033 gates of a new synthesis into the
        routed layout. Against stepping A, sign-off's frozen check counted
@@ -254,7 +255,8 @@ for the review itself.
        an existing leaf (specification, Stepping B). Stepping B's sign-off
        holds the limits as goals.
      - sign-off of ``signoff/ragusa_rca-b.toml`` (frozen, goals, equiv and
-       rtl), ``make check_eco_frozen`` and ``make eco_scan_shift``; run 11
+       rtl), ``make check_eco_frozen`` and ``make eco_scan_shift``; runs
+       11 and 12 (release)
    * - V1
      - ``make views`` built stepping A's hand-off views only, and the
        written SDC could source a file that the integrator does not have.
@@ -263,7 +265,7 @@ for the review itself.
        LEF, Liberty at SS, TT and FF, netlist, SPEF and stand-alone SDC for
        both modes, listed in the integration notes, each SDC read alone
        into a fresh timer session.
-     - ``make views`` in run 11
+     - ``make views`` in runs 11 and 12
    * - D1
      - The requirements ask for a record of each restructuring decision,
        and the decisions were spread over the specification and the run

@@ -28,8 +28,8 @@ the same in both folders.
    * - ``ragusa_rca.lef``
      - abstract: outline, pins, blockages
      - none
-     - A and B; the two are equal on run 07's layouts, because stepping B
-       keeps the outline and pins
+     - A and B; the two files are equal on run 12's layouts, because
+       stepping B keeps the outline and pins
    * - ``ragusa_rca.v``
      - final netlist, scan stitched
      - none
@@ -82,10 +82,11 @@ stand on their ports, every register is clocked, every input except
 bounded by a maximum delay alone, because it is asynchronous.
 
 Note that OpenSTA passes no clock edge through a clock gate whose test pin is
-held at 1, which is what ``scan_en`` does in shift mode. On run 07's layouts
-the shift constraints leave 3,364 endpoints unconstrained in that timer, for
-each stepping. The project's own shift constraints leave 3,303 in the same
-session on stepping A's netlist. The other 61 are inputs of the AHB front
+held at 1, which is what ``scan_en`` does in shift mode. On the layouts of
+runs 07 and 12 the written shift constraints leave 3,364 endpoints
+unconstrained in that timer, for each stepping. The project's own shift
+constraints leave 3,303 in the same session on stepping A's netlist of run
+07, which was not counted again. The other 61 are inputs of the AHB front
 end's registers, whose ``clk_fabric`` budgets count from a register behind a
 clock gate. The functional constraints leave no endpoint unconstrained.
 

@@ -49,9 +49,44 @@ stepping B bench run ``raise_hold`` checks it against the reference model.
 Figures
 -------
 
-The figures of the release come from its final sign-off run.
+The figures come from run 12, the release run: ``make release`` in a fresh
+clone of commit 9bfcc96 with an empty build folder, in which both
+configurations gave SIGNOFF PASS under sign-off's release bars and all 19
+own checks and stepping B steps passed. The release is tagged
+``release-1.0``; the tagged commit adds only documents and records to
+9bfcc96.
 
-(figures from the release run)
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepping A
+     - stepping B
+   * - sign-off, release bars
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup slack at 1.12 GHz, worst over modes and corners
+     - +36.3 ps
+     - +28.8 ps
+   * - hold slack, worst
+     - +8.8 ps
+     - +8.8 ps
+   * - grants, sustained workload
+     - 3,563 grants/us (3,100 required)
+     - 3,563 grants/us
+   * - power; static drop, worst rail (estimates)
+     - 279.5 mW; 1.56%
+     - 279.6 mW; 1.56%
+   * - die
+     - 267.84 x 135.0 um, 36,158 um2
+     - the same outline and pins
+   * - synthesized cells; macros
+     - 87,365; 32
+     - 87,554; 32
+   * - change against stepping A
+     -
+     - 108 cells added (107 gates and the register), 0 removed, resized or
+       moved, 351 nets rerouted; 0.10% of stepping A's 103,359 instances
 
 Known limits
 ------------
@@ -66,6 +101,9 @@ Known limits
   register tree, which adds insertion delay.
 - The ``pending_blocked`` mutant (``drain_read`` stuck at 1) survives the
   bench of both steppings. That it is equivalent is argued, not proved.
+  The ``read_leave`` mutant (stuck at 0 in the grant flags) survives
+  stepping A's bench, which never sets a raised bit, and is caught by
+  stepping B's.
 - Global routing ends with a few gcell edges over the adjusted capacity.
   Detailed routing closes without violations.
 - Scan flops have no asynchronous reset, and the reset synchronizers are
@@ -77,9 +115,14 @@ Known limits
 Open items
 ----------
 
-- The release run (``signoff run --release`` on both configurations) and
-  its figures above.
+- The block has 32 register file macros at four lanes, not the 36 of the
+  requirements, by the sizing rule (run 01); the grant margin is 1.45
+  rather than 2.2.
 - The interval loop of stepping B has no loop report of its own, because
-  the loop report runs on stepping A.
+  the loop report runs on stepping A. Sign-off's slack check times it
+  among all of stepping B's paths (worst +28.8 ps).
+- Stepping B's 1% goal divides by stepping A's instance count of this
+  layout, written into its configuration; a new stepping A layout needs it
+  counted again.
 - No bench assertion or proof covers the case analysis of either mode, or
   the stability of the bridge's held buses during the handshake.

@@ -6,7 +6,7 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 02,uncommitted,6,placement,0,0,,,,,after repair; -46.1 ps before
 03,19ed917,6,final,-18.5,-42,6.5,0,0,,sign-off SS setup -21.9 ps on gnt_ready
 04,3914c61,4,placement,50.7,0,,0.0999,,,layout flow of 7e88a61
-04,3914c61,4,final,26.4,0,7.9,3 edges,0,,sign-off timing: setup +34.5 ps, hold +8.0 ps
+04,3914c61,4,final,26.4,0,7.9,3 edges,0,,"sign-off timing: setup +34.5 ps, hold +8.0 ps"
 05,3914c61,4,signoff,34.5,,8.0,,0,,whole sign-off on run 04's layout: structure crossings record fail; IR 2.92%
 05,ac17efd,4,placement,125.7,0,,,,,interval loop at SS (make loop_slack)
 05,ac17efd,4,final,40.7,0,2.8,7 tracks,0,,SIGNOFF PASS in a fresh clone; IR 2.17%; 14 own checks pass
@@ -24,3 +24,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2f1de53,4,final,28.8,0,8.8,,0,,stepping B gate-level change on run 10c: 108 cells added 0 moved; signoff --record SIGNOFF PASS (29 checks)
 11,2f1de53,4,signoff,36.3,0,8.8,12 tracks,0,,make signoff in a fresh clone: stepping A SIGNOFF PASS (28 checks; record 17 of 17); 19 own checks and stepping B steps pass
 11,2f1de53,4,signoff,28.8,0,8.8,,0,,same run: stepping B SIGNOFF PASS (29 checks; goals 5 of 5; record 19 of 19); 142 minutes in all
+12a,2f1de53,4,signoff,36.3,0,8.8,,0,,trial of the release bars: stepping A with --release on run 11's clone; SIGNOFF PASS (29 checks with lock)
+12b,9bfcc96,4,signoff,36.3,0,8.8,12 tracks,0,,make release in a fresh clone: stepping A SIGNOFF PASS under the release bars (29 checks; record 17 of 17); 19 own checks and stepping B steps pass
+12b,9bfcc96,4,signoff,28.8,0,8.8,,0,,same run: stepping B SIGNOFF PASS under the release bars (30 checks; goals 5 of 5; record 19 of 19); 156 minutes in all
