@@ -50,8 +50,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 # POWER
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
-# SCAN
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# SCAN AND SPARES
+# Scan flops replace the plain ones, and stepping B's spare cells join the
+# netlist, after the floorplan's dead-logic removal. Detailed placement is
+# followed by the spares' move beside their registers (specification, Spare
+# cells).
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_place.tcl
+export SPARE_MAX_DISTANCE = 5.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CORE_CHAINS = 15
 export SCAN_SYNC_FIRST_REGEX ?= sync.*stage1

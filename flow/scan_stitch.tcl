@@ -29,12 +29,20 @@ proc clock_root {net} {
   return ""
 }
 
+# The spare flop takes its chain place at the spot that it will be moved
+# to after detailed placement.
+source [file join [file dirname [info script]] spare_targets.tcl]
+set registers [spare_register_table]
+
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
+  if {[string match spare_* [$inst getName]]} {
+    lassign [spare_target $registers [$inst getName]] x y
+  }
   switch -- $root {
     clk_core { lappend core_flops [list $x $y $inst [[$inst findITerm CLK] getNet]] }
     clk_fabric { lappend fabric_flops [list $x $y $inst [[$inst findITerm CLK] getNet]] }
