@@ -571,6 +571,14 @@ four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
 - A west column holds the AHB front end, the bridge, the reset synchronizers
   and the scan ports.
 - Signals route on M1 to M7.
+- Stepping B's spare cells join the netlist right after the floorplan's
+  dead-logic removal, which would take out any unloaded cell that synthesis
+  handed over, so the utilization check counts them. Their only nets are
+  ties until then, so placement puts them anywhere. Right after detailed
+  placement has set the registers' places, each spare moves to the nearest
+  free sites beside the registers it serves, with its tie cells next to it,
+  and is fixed there. The later repair, tree and routing stages work
+  around it (``flow/spares_place.tcl``).
 
 Power
 -----
@@ -631,11 +639,92 @@ read-back term needs only the offset decode.
      - 107 gates and the ``SDFH`` register
      - 108 cells
 
-The change may add at most 116 cells. This is the 108 above and up to eight
-inverters or buffers, which a rebuilt layout can need where one of the found
-signals is carried only in the opposite polarity. Cells added or moved must
-stay under 1% of stepping A's instances, fill and decap cells aside
-(103,359 on the 62% outline of runs 10 and 11, so 1,033 cells).
+The change may take at most 116 cells, one of them a flop. This is the 108
+above and up to eight inverters or buffers, which a layout can need where one
+of the found signals is carried only in the opposite polarity. On stepping
+A's layout every found signal is carried in the polarity that the change
+needs (run 13), so the 108 cells are all.
+
+Stepping A ships first, and by the time the change is approved its base
+layers are fixed. The change therefore adds, removes, moves and resizes no
+cell. It takes the spare cells that stepping A keeps for it (Spare cells),
+moves their input pins from their tie cells to the found signals, moves the
+interval registers' and the read register's data pins and the raised bit's
+input gates to the spares' outputs, and routes only the changed nets again.
+Stepping B then differs from stepping A in the metal and via layers alone,
+which sign-off's frozen check holds (``base_layers``). The spares that the
+change takes are counted by ``make check_spares``, against 116 cells and one
+flop.
+
+Spare cells
+-----------
+
+Stepping A carries the gates of stepping B as unconnected spare cells. The
+mix is the gate list above and nothing else: each of the 108 spares serves
+one gate of the change, and no general reserve is kept, because every cell
+must serve a function and the die goal leaves no room for one. The spares
+take 14.4 um2 and their tie cells 15.4 um2, together under 0.1 point of
+starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - gate of stepping B
+     - place
+   * - ``spare_laneN_interval_B`` (20 a lane)
+     - AO22x1
+     - select of interval bit B
+     - beside ``time_interval[B]``
+   * - ``spare_laneN_raise_enable``
+     - AND3x1
+     - early terms of the hold select
+     - amid the lane's interval registers
+   * - ``spare_laneN_hold_select``, ``spare_laneN_hold_select_n``
+     - AND3x4, NAND3x2
+     - the hold select and its complement
+     - amid the lane's interval registers
+   * - ``spare_laneN_valid``, ``spare_laneN_raised_set``
+     - INVx1, AO21x1
+     - ``update_valid`` inverter, raised bit set
+     - beside ``time_raised``
+   * - ``spare_regs_address_decode``, ``spare_regs_write_enable``,
+       ``spare_regs_write_enable_n``, ``spare_regs_hold_next``
+     - AND3x1, AND4x1, INVx1, AOI221x1
+     - write decode and register input
+     - amid the bridge registers that the decode reads
+   * - ``spare_regs_hold_out``, ``spare_regs_read_select``,
+       ``spare_regs_read_merge``
+     - INVx4, AND4x1, OR2x2
+     - enable output and read-back
+     - amid the bridge registers
+   * - ``spare_regs_raise_hold``
+     - SDFHx1
+     - ``CTRL.RAISE_HOLD``
+     - amid the bridge registers
+
+Every spare input is tied low through a ``TIELOx1`` cell, and every output is
+unloaded, so each spare holds a constant. The floorplan gives each spare one
+tie cell, and the placement resizer gives each tied input a tie cell of its
+own (352 in all). Every tie cell is fixed next to its spare, so the change
+only has to cut its short wire. The spare flop's clock pin is on the core
+clock's port net when it enters, so the tree gives it an ungated
+``clk_core`` leaf, which clocks ``CTRL.RAISE_HOLD`` whatever the clock gates
+do. Its data input is tied and its output feeds only the next scan input: the
+stitch puts it on a chain as if it stood at its final place, so stepping B
+keeps stepping A's chain lengths.
+
+The interval loop is one cycle, and stepping B puts one gate into each of its
+bits. The layout holds paths into the interval registers 60 ps inside the
+period for this gate. At SS an AO22x1 beside its register takes 26 to 30 ps
+(20 ps input slew, 0.7 to 1.4 fF), so about 30 ps of the reserve remain for
+wire. Each micron between a spare and its register adds about 0.2 fF to the
+spare's output and as much to the gate that drives the register today, about
+2 ps at SS. Half of the remaining 30 ps, 15 ps, is allowed for these wires,
+which gives 5 um (``SPARE_MAX_DISTANCE``). The other half is for the select
+net, which spans the lane's 20 interval registers. The flow stops when an
+interval select ends farther than 5 um from its register.
 
 RTL freeze
 ----------

@@ -41,9 +41,10 @@ $(ECO_BUILD)/synth/ragusa_rca.v: $(ECO_SRC)/.patched constraints/func.sdc constr
 eco_synth: $(ECO_BUILD)/synth/ragusa_rca.v
 
 # LAYOUT CHANGE
-# flow/eco.tcl changes a copy of the routed stepping A database gate by gate and
-# routes the changed nets again, which gives variant b's routed database. The
-# flow's finishing steps take it from there to the final results.
+# flow/eco.tcl reconnects the pins of stepping A's spares on a copy of its
+# routed database and routes the changed nets again, which gives variant b's
+# routed database. The flow's finishing steps take it from there to the final
+# results.
 ECO_VARIANT = b
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/ragusa_rca/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_BUILD)/logs/asap7/ragusa_rca/$(ECO_VARIANT)
@@ -70,26 +71,46 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/e
 eco_layout: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW_MAKE) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc finish
 
-# Macros and clock tree cells of stepping B stand where stepping A has them.
-.PHONY: check_eco_frozen
-check_eco_frozen:
-	python3 scripts/check_eco_frozen.py $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def 'fakeregfile_*'
+# SPARES TAKEN
+# The change's size, which sign-off's figures no longer see: spares whose
+# pins differ between the final netlists of both steppings, by cell, within
+# the specification's 116 cells and one flop.
+SPARE_MAX_CELLS = 116
+SPARE_MAX_FLOPS = 1
+
+.PHONY: check_spares check_spares_test
+check_spares:
+	mkdir -p $(ECO_BUILD)
+	python3 scripts/check_spares.py $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v $(SPARE_MAX_CELLS) $(SPARE_MAX_FLOPS) \
+	  > $(ECO_BUILD)/spares.log; status=$$?; cat $(ECO_BUILD)/spares.log; exit $$status
+
+check_spares_test:
+	python3 tests/check_spares_test.py
+
+# LOOP SLACK
+# The interval loop of stepping B's routed layout, where the hold select
+# takes the reserve that stepping A keeps, beside stepping A's, with the
+# spares on the worst path.
+ECO_LOOP_REPORT = $(ECO_BUILD)/loops/routed.log
+
+.PHONY: eco_loop_slack
+eco_loop_slack: $(ECO_LOOP_REPORT) $(FLOW_BUILD)/loops/routed.log
+	@echo "stepping A:"; grep -A3 '^interval_loop' $(FLOW_BUILD)/loops/routed.log | grep -E '^(interval_loop|  on it)'
+	@echo "stepping B:"; grep -A3 '^interval_loop' $(ECO_LOOP_REPORT) | grep -E '^(interval_loop|  on it)'
+
+$(ECO_LOOP_REPORT): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef $(PROJECT_ROOT)/scripts/loop_slack.tcl
+	mkdir -p $(dir $@)
+	SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
+	  SPEF=$(ECO_RESULTS)/6_final.spef INTERVAL_RESERVE_PS=0 \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
+	grep -E '^([a-z_]+ +[0-9]+ registers|  on it)' $@.tmp > $@
 
 # SCAN SHIFT
-# Stepping A's chain lengths, with one more flop on the chain that the added
-# register joined, stand in for the stitch log of variant b.
-ECO_STITCH_LOG = $(ECO_BUILD)/stitch.log
-
-$(ECO_STITCH_LOG): $(ECO_RESULTS)/5_route.odb $(STITCH_LOG)
-	chain=`sed -n 's/.*CTRL.RAISE_HOLD joins scan chain \([0-9]*\).*/\1/p' $(ECO_BUILD)/layout.log`; \
-	  test -n "$$chain" && \
-	  awk -v chain=$$chain '/Scan chain [0-9]+:/ { sub(":", "", $$5); print "Scan chain " $$5 ": " $$6 + ($$5 == chain) " flops." }' \
-	  $(STITCH_LOG) > $@
-
+# The spare flop is on its chain in stepping A already, so stepping B's
+# chains have stepping A's lengths.
 .PHONY: eco_scan_shift
-eco_scan_shift: $(ECO_STITCH_LOG)
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(ECO_STITCH_LOG) \
-	  SCAN_DIR=$(ECO_BUILD)/scan_shift
+eco_scan_shift: $(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_BUILD)/scan_shift
 
 # EQUIVALENCE
 # The final netlist of stepping B against the patched RTL, by the project's

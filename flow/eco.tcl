@@ -7,7 +7,7 @@ global_route -start_incremental
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::eco_new_insts {}
+set ::eco_taken {}
 set ::eco_changed_nets [dict create]
 set ::eco_index 0
 
@@ -265,29 +265,38 @@ proc find_signal {label nets expected} {
     utl::info FLW 962 "$label is net [$net getName]"
     return $net
   }
-  utl::info FLW 962 "$label is net [$net getName], inverted"
-  set output [new_net]
-  new_gate INVx2_ASAP7_75t_L [list A $net Y $output]
-  return $output
+  utl::error FLW 963 "$label is carried only inverted, in net [$net getName], and no spare inverter is kept for it"
 }
 
 proc reg_net {name pin} {
   pin_net [register $name] $pin
 }
 
-# NEW CELLS
+# SPARES
+# Each gate of the change is the spare that stepping A keeps for it beside
+# its registers. Taking it moves its input pins from their tie cells to the
+# signals and gives its output a new net.
 proc new_net {} {
   set net [odb::dbNet_create [ord::get_db_block] eco_b_net_[incr ::eco_index]]
   mark $net
   return $net
 }
 
-proc new_gate {master pins} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco_b_[incr ::eco_index]]
+proc spare_gate {name master pins} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 974 "the layout has no spare $name"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    utl::error FLW 975 "spare $name is [[$inst getMaster] getName], not $master"
+  }
+  if {[lsearch -exact $::eco_taken $inst] >= 0} {
+    utl::error FLW 976 "spare $name is taken twice"
+  }
   foreach {pin net} $pins {
     connect $inst $pin $net
   }
-  lappend ::eco_new_insts $inst
+  lappend ::eco_taken $inst
   return $inst
 }
 
@@ -320,8 +329,6 @@ set reset_pin [value [[$block findBTerm rst_core_n] getNet]]
 set core_reset [invert [expr {($scan_mode & $reset_pin) | (~$scan_mode & [registered u_core_reset_sync.stage2] & $::mask)}]]
 
 # CTRL.RAISE_HOLD REGISTER
-# The register joins the nearest register of the block on its clock leaf
-# and its scan chain, just ahead of it.
 set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridge_core.ack] & $::mask}]
 set store_word [expr {$access & [registered u_ahb_slave.write]}]
 
@@ -344,29 +351,12 @@ proc bus_bit {name inverted} {
 set address_one [bus_bit {u_ahb_slave.address[1]} 0]
 set address_zero_n [bus_bit {u_ahb_slave.address[0]} 1]
 
-set neighbour NULL
-set best 0
-lassign [$read_register getLocation] read_x read_y
-dict for {name inst} $::registers {
-  if {![string match u_regs.* $name]} continue
-  set shift_in [$inst findITerm SI]
-  if {$shift_in eq "NULL" || [$shift_in getNet] eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $read_x) + abs($y - $read_y)}]
-  if {$neighbour eq "NULL" || $distance < $best} {
-    set neighbour $inst
-    set best $distance
-  }
-}
-set hold_register [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] {u_regs.raise_hold$_SDFFE_PP0P_}]
-lappend ::eco_new_insts $hold_register
-set hold_n [new_net]
-connect $hold_register QN $hold_n
-connect $hold_register CLK [pin_net $neighbour CLK]
-connect $hold_register SE [pin_net $neighbour SE]
-connect $hold_register SI [pin_net $neighbour SI]
-connect $neighbour SI $hold_n
-utl::info FLW 964 "CTRL.RAISE_HOLD is clocked by [[pin_net $neighbour CLK] getName] and shifts into [$neighbour getName]"
+# The register is the spare flop, which stepping A already clocks from an
+# ungated leaf of the core clock and shifts in its scan chain. Only its data
+# input changes.
+set hold_register [spare_gate spare_regs_raise_hold SDFHx1_ASAP7_75t_L {}]
+set hold_n [pin_net $hold_register QN]
+utl::info FLW 964 "CTRL.RAISE_HOLD is spare_regs_raise_hold, clocked by [[pin_net $hold_register CLK] getName]"
 
 # WRITE DECODE AND READ-BACK
 # CTRL is offset 2 of the control space (address bit 6 clear), and the
@@ -374,21 +364,21 @@ utl::info FLW 964 "CTRL.RAISE_HOLD is clocked by [[pin_net $neighbour CLK] getNa
 # through a clock gate on the access strobe, so the read-back term needs no
 # strobe of its own.
 set upper_zero [new_net]
-new_gate AND3x1_ASAP7_75t_L [list A [bus_bit {u_ahb_slave.address[6]} 1] B [bus_bit {u_ahb_slave.address[3]} 1] C [bus_bit {u_ahb_slave.address[2]} 1] Y $upper_zero]
+spare_gate spare_regs_address_decode AND3x1_ASAP7_75t_L [list A [bus_bit {u_ahb_slave.address[6]} 1] B [bus_bit {u_ahb_slave.address[3]} 1] C [bus_bit {u_ahb_slave.address[2]} 1] Y $upper_zero]
 set write_enable [new_net]
-new_gate AND4x1_ASAP7_75t_L [list A $store B $upper_zero C $address_one D $address_zero_n Y $write_enable]
+spare_gate spare_regs_write_enable AND4x1_ASAP7_75t_L [list A $store B $upper_zero C $address_one D $address_zero_n Y $write_enable]
 set write_enable_n [new_net]
-new_gate INVx1_ASAP7_75t_L [list A $write_enable Y $write_enable_n]
+spare_gate spare_regs_write_enable_n INVx1_ASAP7_75t_L [list A $write_enable Y $write_enable_n]
 set hold_d [new_net]
-new_gate AOI221x1_ASAP7_75t_L [list A1 $write_enable A2 [bus_bit {u_ahb_slave.write_data[8]} 1] B1 $write_enable_n B2 $hold_n C $reset Y $hold_d]
+spare_gate spare_regs_hold_next AOI221x1_ASAP7_75t_L [list A1 $write_enable A2 [bus_bit {u_ahb_slave.write_data[8]} 1] B1 $write_enable_n B2 $hold_n C $reset Y $hold_d]
 connect $hold_register D $hold_d
 set raise_hold [new_net]
-new_gate INVx4_ASAP7_75t_L [list A $hold_n Y $raise_hold]
+spare_gate spare_regs_hold_out INVx4_ASAP7_75t_L [list A $hold_n Y $raise_hold]
 
 set read_select [new_net]
-new_gate AND4x1_ASAP7_75t_L [list A $upper_zero B $address_one C $address_zero_n D $raise_hold Y $read_select]
+spare_gate spare_regs_read_select AND4x1_ASAP7_75t_L [list A $upper_zero B $address_one C $address_zero_n D $raise_hold Y $read_select]
 set read_d [new_net]
-new_gate OR2x2_ASAP7_75t_L [list A [pin_net $read_register D] B $read_select Y $read_d]
+spare_gate spare_regs_read_merge OR2x2_ASAP7_75t_L [list A [pin_net $read_register D] B $read_select Y $read_d]
 connect $read_register D $read_d
 
 # LANES
@@ -398,6 +388,7 @@ connect $read_register D $read_d
 # carries.
 for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} {incr lane} {
   set prefix "lane\[$lane\].u_lane."
+  set spare spare_lane${lane}_
   set from_time [registered ${prefix}update_from_time]
   set base_from_time [registered ${prefix}update_base_from_time]
   set valid_word [registered ${prefix}update_valid]
@@ -448,7 +439,7 @@ for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} 
   # The layout's true copy is a minimum inverter, which a load across the
   # lane drove past the slew limit.
   set valid [new_net]
-  new_gate INVx1_ASAP7_75t_L [list A [reg_net ${prefix}update_valid QN] Y $valid]
+  spare_gate ${spare}valid INVx1_ASAP7_75t_L [list A [reg_net ${prefix}update_valid QN] Y $valid]
   set raised_register [register ${prefix}time_raised]
   set raised_cone [cone [list [pin_net $raised_register D]] 4]
   set raised [find_signal "lane $lane state_raised" $raised_cone $raised_word]
@@ -458,29 +449,29 @@ for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} 
   # early terms in the last gate before the selects, and the true and the
   # inverted select are made side by side.
   set enabled_raise [new_net]
-  new_gate AND3x1_ASAP7_75t_L [list A $raise_hold B $raise C $event Y $enabled_raise]
+  spare_gate ${spare}raise_enable AND3x1_ASAP7_75t_L [list A $raise_hold B $raise C $event Y $enabled_raise]
   set select [new_net]
-  new_gate AND3x4_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select]
+  spare_gate ${spare}hold_select AND3x4_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select]
   set select_n [new_net]
-  new_gate NAND3x2_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select_n]
+  spare_gate ${spare}hold_select_n NAND3x2_ASAP7_75t_L [list A $load B $enabled_raise C $raised Y $select_n]
   for {set i 0} {$i < 20} {incr i} {
     set inst [lindex $interval_registers $i]
     set base_word [mux $base_from_time [registered "${prefix}time_interval\[$i\]"] [registered "${prefix}update_base\[$i\]"]]
     set base [find_signal "lane $lane state_base\[$i\]" [cone [list [lindex $interval_d $i]] 6] $base_word]
     set d [new_net]
-    new_gate AO22x1_ASAP7_75t_L [list A1 $select A2 $base B1 $select_n B2 [lindex $interval_d $i] Y $d]
+    spare_gate ${spare}interval_$i AO22x1_ASAP7_75t_L [list A1 $select A2 $base B1 $select_n B2 [lindex $interval_d $i] Y $d]
     connect $inst D $d
   }
 
   # Raised bit set
   set raised_or [new_net]
-  new_gate AO21x1_ASAP7_75t_L [list A1 $enabled_raise A2 $valid B $raised Y $raised_or]
+  spare_gate ${spare}raised_set AO21x1_ASAP7_75t_L [list A1 $enabled_raise A2 $valid B $raised Y $raised_or]
   set moved 0
   set raised_nets [lmap net $raised_cone {$net getName}]
   foreach iterm [$raised getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[lsearch -exact $::eco_new_insts $inst] >= 0} continue
+    if {[lsearch -exact $::eco_taken $inst] >= 0} continue
     set output NULL
     foreach other [$inst getITerms] {
       if {[$other isOutputSignal]} {
@@ -495,183 +486,22 @@ for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} 
     utl::error FLW 966 "lane $lane's raised register reads state_raised through no gate"
   }
 }
-utl::info FLW 967 "[llength $::eco_new_insts] cells added"
+set kinds [dict create]
+foreach inst $::eco_taken {
+  dict incr kinds [[$inst getMaster] getName]
+}
+utl::info FLW 967 "[llength $::eco_taken] spares taken: [lsort -stride 2 [dict get $kinds]]"
 
-# SCAN CHAIN
-# Back from the added register to the chain's scan input, through the
-# chain's registers and the hold buffers between them.
-set net [pin_net $hold_register SI]
-set chain ""
-for {set step 0} {$step < 10000 && $chain eq ""} {incr step} {
-  foreach bterm [$net getBTerms] {
-    regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain
-  }
-  if {$chain ne ""} break
-  set source [driver $net]
-  if {$source eq "NULL"} break
-  set inst [$source getInst]
-  if {[$inst findITerm SI] ne "NULL"} {
-    set net [pin_net $inst SI]
-  } else {
-    set net [pin_net $inst A]
-  }
-}
-if {$chain eq ""} {
-  utl::error FLW 968 "CTRL.RAISE_HOLD is on no scan chain"
-}
-utl::info FLW 969 "CTRL.RAISE_HOLD joins scan chain $chain"
-
-# PLACEMENT
-# Each new cell goes to the middle of what it connects to, new cells placed
-# before included, and from there to the nearest run of filler sites that is
-# wide enough. Only the fillers under it are removed.
-set ::fill_masters $::env(FILL_CELLS)
-set rows [dict create]
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  dict set rows $y [list $x [[$row getSite] getWidth] [$row getOrient]]
-}
-set fillers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::fill_masters} continue
-  set box [$inst getBBox]
-  dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set runs [dict create]
-dict for {y row_fillers} $fillers {
-  set row_runs {}
-  foreach filler [lsort -integer -index 0 $row_fillers] {
-    lassign $filler x1 x2
-    if {[llength $row_runs] && [lindex $row_runs end 1] == $x1} {
-      lset row_runs end 1 $x2
-    } else {
-      lappend row_runs [list $x1 $x2]
-    }
-  }
-  dict set runs $y $row_runs
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set targets [dict create]
-for {set pass 0} {$pass < 8} {incr pass} {
-  foreach inst $::eco_new_insts {
-    if {[dict exists $targets $inst]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        if {[lsearch -exact $::eco_new_insts $other_inst] >= 0} {
-          if {![dict exists $targets $other_inst]} continue
-          lassign [dict get $targets $other_inst] x y
-        } else {
-          lassign [center $other_inst] x y
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs]} {
-      dict set targets $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
-  }
-}
-# The register stands beside the neighbour whose clock leaf it shares.
-dict set targets $hold_register [center $neighbour]
-
-set removed_fillers 0
-foreach inst $::eco_new_insts {
-  if {![dict exists $targets $inst]} {
-    utl::error FLW 970 "[$inst getName] connects to no placed cell"
-  }
-  lassign [dict get $targets $inst] target_x target_y
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set want_x [expr {$target_x - $width / 2}]
-  set want_y [expr {$target_y - $height / 2}]
-  set best ""
-  set best_cost 0
-  set by_distance [lmap y [dict keys $runs] {list [expr {abs($y - $want_y)}] $y}]
-  foreach row [lsort -integer -index 0 $by_distance] {
-    lassign $row dy y
-    if {$best ne "" && $dy >= $best_cost} break
-    lassign [dict get $rows $y] origin site_width
-    foreach run [dict get $runs $y] {
-      lassign $run x1 x2
-      if {$x2 - $x1 < $width} continue
-      set x [expr {$origin + round(double($want_x - $origin) / $site_width) * $site_width}]
-      set x [expr {max($x1, min($x, $x2 - $width))}]
-      set cost [expr {abs($x - $want_x) + $dy}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best [list $x $y]
-        set best_cost $cost
-      }
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 971 "no free sites for [$inst getName]"
-  }
-  lassign $best x y
-  $inst setOrient [lindex [dict get $rows $y] 2]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-
-  set kept {}
-  foreach filler [dict get $fillers $y] {
-    lassign $filler x1 x2 filler_inst
-    if {$x1 < $x + $width && $x2 > $x} {
-      odb::dbInst_destroy $filler_inst
-      incr removed_fillers
-    } else {
-      lappend kept $filler
-    }
-  }
-  dict set fillers $y $kept
-  set row_runs {}
-  foreach run [dict get $runs $y] {
-    lassign $run x1 x2
-    if {$x1 <= $x && $x + $width <= $x2} {
-      if {$x > $x1} { lappend row_runs [list $x1 $x] }
-      if {$x2 > $x + $width} { lappend row_runs [list [expr {$x + $width}] $x2] }
-    } else {
-      lappend row_runs $run
-    }
-  }
-  dict set runs $y $row_runs
-}
-utl::info FLW 972 "$removed_fillers filler cells removed"
-
-# Legalization with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_new_insts $inst] >= 0} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# NEW CELLS' TIMING
+# TAKEN SPARES' TIMING
 estimate_parasitics -placement
-report_checks -through [get_pins -of_objects [get_cells eco_b_*] -filter "direction == output"] -format end -group_path_count 20
-report_checks -through [get_pins -of_objects [get_cells eco_b_*] -filter "direction == output"] -path_delay min -format end -group_path_count 10
+set outputs [get_pins -of_objects [get_cells [lmap inst $::eco_taken {$inst getName}]] -filter "direction == output"]
+report_checks -through $outputs -format end -group_path_count 20
+report_checks -through $outputs -path_delay min -format end -group_path_count 10
 
 # ROUTING
 # Only the nets whose pins changed lose their wires; the router routes them
-# again and moves others only where it must.
+# again and moves others only where it must. No cell is added, removed,
+# moved or resized, fill included.
 set rerouted 0
 dict for {name net} $::eco_changed_nets {
   set wire [$net getWire]
@@ -683,10 +513,6 @@ dict for {name net} $::eco_changed_nets {
 utl::info FLW 973 "[dict size $::eco_changed_nets] changed nets, $rerouted of them lose their wires"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-
-# FILL AND RESULTS
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 # INTERVAL RESERVE
 # The layout held paths into the interval registers 60 ps inside the period

@@ -131,11 +131,11 @@ $(FLOW_BUILD)/loops/placed.log: $(RESULTS)/3_place.def $(PROJECT_ROOT)/scripts/l
 	mkdir -p $(dir $@)
 	SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
-	grep -E '^[a-z_]+ +[0-9]+ registers' $@.tmp > $@
+	grep -E '^([a-z_]+ +[0-9]+ registers|  on it)' $@.tmp > $@
 
 $(FLOW_BUILD)/loops/routed.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(PROJECT_ROOT)/scripts/loop_slack.tcl
 	mkdir -p $(dir $@)
 	SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
 	  SPEF=$(RESULTS)/6_final.spef \
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
-	grep -E '^[a-z_]+ +[0-9]+ registers' $@.tmp > $@
+	grep -E '^([a-z_]+ +[0-9]+ registers|  on it)' $@.tmp > $@

@@ -234,11 +234,11 @@ signoff_record:
 # Stepping B follows from the routed stepping A: the patched bench, the
 # synthesis of the patched RTL that its sign-off reads, the change on the
 # layout, its equivalence with the patched RTL, the scan shift of its
-# netlist, the check that macros and clock trees stayed in place, its
+# netlist, the count of spares that it takes, its interval loop slack, its
 # hand-off views, and its own sign-off run.
 SIGNOFF_B_OUT = $(PROJECT_ROOT)/build/signoff_b
 ECO_STEPS = eco_bench=eco_bench eco_synth=eco_synth eco_layout=eco_layout eco_equivalence=eco_equivalence \
-  eco_scan_shift=eco_scan_shift eco_frozen=check_eco_frozen views=views signoff_run_b=signoff_run_b
+  eco_scan_shift=eco_scan_shift spares=check_spares eco_loops=eco_loop_slack views=views signoff_run_b=signoff_run_b
 
 signoff_run_b:
 	signoff run signoff/ragusa_rca-b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_B_OUT) > $(HANDOFF)/signoff_run_b.log 2>&1; \

@@ -38,6 +38,10 @@ stepping_b_bench() {
 }
 step eco_bench stepping_b_bench
 
+# OWN CHECK ON A BAD INPUT
+# The spare count must fail a change that takes one spare too many.
+step spare_count_test make check_spares_test
+
 # LAYOUT
 step flow make finish def_3_place
 step early signoff run signoff/ragusa_rca.toml --early build/flow/results/asap7/ragusa_rca/base/3_place.def --out build/signoff_early

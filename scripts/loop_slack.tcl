@@ -76,5 +76,22 @@ foreach group $groups {
   }
   puts [format "%-17s %5d registers, worst setup slack %7.1f ps (%s), to %s" $name [llength $pins] \
     $slack $state [get_full_name [get_property $path endpoint]]]
+
+  # Spare cells on the worst path, with their distance from the register at
+  # its end
+  if {$name eq "interval_loop"} {
+    set end_box [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getBBox]
+    set seen {}
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst eq "" || ![string match spare_* [get_full_name $inst]] || [get_full_name $inst] in $seen} continue
+      lappend seen [get_full_name $inst]
+      set box [[sta::sta_to_db_inst $inst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) - ([$end_box xMin] + [$end_box xMax])) / 2.0 \
+        + abs(([$box yMin] + [$box yMax]) - ([$end_box yMin] + [$end_box yMax])) / 2.0}]
+      puts [format "  on it: %s (%s) at %.2f um from the register" [get_full_name $inst] \
+        [get_property $inst ref_name] [ord::dbu_to_microns [expr {round($distance)}]]]
+    }
+  }
 }
 exit [expr {$failures > 0}]

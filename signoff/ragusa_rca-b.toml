@@ -1,5 +1,6 @@
 # Stepping B: the engineering change CTRL.RAISE_HOLD on the routed stepping A
-# layout (eco/eco.mk). The same limits and shared settings as stepping A; the
+# layout (eco/eco.mk), made in the metal and via layers with stepping A's
+# spare cells. The same limits and shared settings as stepping A; the
 # design is the patched copy of the sources, and the layout is variant b.
 name = "ragusa_rca-b"
 include = ["signoff/ragusa_rca.limits.toml", "signoff/ragusa_rca.common.toml"]
@@ -11,34 +12,25 @@ synth = "build/eco/synth/ragusa_rca.v"
 def = "build/flow/results/asap7/ragusa_rca/b/6_final.def"
 gds = "build/flow/results/asap7/ragusa_rca/b/6_final.gds"
 
-# The change is a gate-level script on the routed database (flow/eco.tcl). Ports,
-# pins, outline, clock trees and the place of every cell of stepping A are
-# kept. The added register is the only new sink of the core clock's tree.
+# The change reconnects pins of stepping A's spare cells on the routed
+# database (flow/eco.tcl) and routes the changed nets again. Every cell of
+# stepping A stays in its place, fill included, so that stepping B differs
+# in the metal and via layers only.
 [frozen]
 start = "build/flow/results/asap7/ragusa_rca/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs.raise_hold$_SDFFE_PP0P_"]
-reason = "the CTRL.RAISE_HOLD register is added by the change and joins the clock leaf of its neighbour in the register block"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # STEPPING B TARGETS
 # The stepping B bench run must ignore raises, so that the hold gate is seen
-# to act.
+# to act. No cell may be added; the spares taken are counted by the
+# project's own check against the specification's 116 cells and one flop.
 [[goal]]
 figure = "bench_ignored_raises"
 min = 1
 
-# Size of the change (specification, Stepping B): 107 gates and the register,
-# and up to eight inverters or buffers that a rebuilt layout may need.
 [[goal]]
 figure = "cells_added"
-max = 116
-
-# Cells added or moved stay under 1% of stepping A's 103,359 instances
-# (fill and decap cells aside), which is 1,033.
-[[goal]]
-figure = "eco_touched_percent"
-value = "100.0 * (cells_added + cells_moved) / 103359"
-max = 1.0
+max = 0
 
 [[goal]]
 figure = "cells_resized"
