@@ -81,14 +81,17 @@ stand on their ports, every register is clocked, every input except
 ``rst_core_n`` has a delay and every output has one. ``rst_core_n`` is
 bounded by a maximum delay alone, because it is asynchronous.
 
-Note that OpenSTA passes no clock edge through a clock gate whose test pin is
-held at 1, which is what ``scan_en`` does in shift mode. On the layouts of
-runs 07 and 12 the written shift constraints leave 3,364 endpoints
-unconstrained in that timer, for each stepping. The project's own shift
-constraints leave 3,303 in the same session on stepping A's netlist of run
-07, which was not counted again. The other 61 are inputs of the AHB front
-end's registers, whose ``clk_fabric`` budgets count from a register behind a
-clock gate. The functional constraints leave no endpoint unconstrained.
+The standalone OpenSTA passes no rising clock edge through a clock gate
+whose test pin is held at 1 by case analysis, and then times nothing behind
+the block's 398 clock gates. The layout tools' timer, which sign-off runs,
+passes both edges. The written shift constraints therefore hold ``scan_en``
+at 1 on the scan flops' SE pins rather than on the port, and time the gates'
+test pins from ``scan_en`` with the scan inputs' budget. In shift mode they
+leave one endpoint unconstrained in that timer, the data pin of
+``u_ahb_slave.u_core_ready_sync.stage1``, which the core reset's maximum
+delay alone bounds there, because ``scan_en`` selects the scan input. The
+functional constraints leave none. The view target fails on any other
+unconstrained endpoint, in both modes.
 
 Clocks and resets
 -----------------

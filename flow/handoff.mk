@@ -143,11 +143,11 @@ $(VIEWS_DIR)/$(1)/ragusa_rca_%.sdc: $(VIEW_RESULTS_$(1))/6_final.odb $(VIEW_RESU
 	mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_WORK)/$(1)
 	rm -f $$@
 	DB=$(VIEW_RESULTS_$(1))/6_final.odb SPEF=$(VIEW_RESULTS_$(1))/6_final.spef SDC=$(VIEWS_WORK)/sdc/$$*.sdc \
-	  LIBS='$$(call corner_libs,slow)' SDC_OUT=$$@.tmp \
+	  LIBS='$$(call corner_libs,slow)' SDC_OUT=$$@.tmp MODE=$$* \
 	  $(VIEWS_BATCH) scripts/write_views.tcl > $(VIEWS_WORK)/$(1)/$$*_sdc.log 2>&1 || (grep -E 'Error|ERROR' $(VIEWS_WORK)/$(1)/$$*_sdc.log | head; exit 1)
 	LIBS='$$(call corner_libs,slow)' NETLIST=$(VIEW_RESULTS_$(1))/6_final.v SDC=$$@.tmp MODE=$$* \
 	  sta -exit -no_init -threads 1 scripts/check_view_sdc.tcl > $(VIEWS_WORK)/$(1)/$$*_sdc_check.log 2>&1; \
-	  status=$$$$?; grep -E '^(FAIL|shift mode|/)' $(VIEWS_WORK)/$(1)/$$*_sdc_check.log | tail -n 12; [ $$$$status -eq 0 ]
+	  status=$$$$?; grep -E '^(FAIL|shift mode|func mode|/)' $(VIEWS_WORK)/$(1)/$$*_sdc_check.log | tail -n 12; [ $$$$status -eq 0 ]
 	mv $$@.tmp $$@
 
 $(VIEWS_DIR)/$(1)/ragusa_rca.gds: $(VIEW_RESULTS_$(1))/6_final.gds

@@ -64,19 +64,20 @@ set report [capture {check_setup -verbose -no_clock}]
 foreach pin [listed $report] {
   fail "register clock pin without a clock: $pin"
 }
-# In shift mode scan_en holds the test pin of every clock gate at 1, and the
-# timer passes no clock edge through such a gate. Endpoints fed from behind
-# the gates, or from inputs whose reference pin lies behind one, are counted
-# and not judged.
+# In shift mode scan_en selects every flop's scan input, so a data pin is no
+# endpoint, except where the core reset's maximum delay ends on one. That pin
+# is bounded by the delay alone, and is listed instead of judged.
 set report [capture {check_setup -verbose -unconstrained_endpoints}]
-set unconstrained [listed $report]
-if {$::env(MODE) eq "shift"} {
-  puts "shift mode: [llength $unconstrained] unconstrained endpoints, not judged"
-} else {
-  foreach pin $unconstrained {
+set listed 0
+foreach pin [listed $report] {
+  if {$::env(MODE) eq "shift" && [string match {u_ahb_slave.u_core_ready_sync.stage1*/D} $pin]} {
+    puts "shift mode: $pin is bounded by the core reset's maximum delay alone"
+    incr listed
+  } else {
     fail "unconstrained endpoint: $pin"
   }
 }
+puts "$::env(MODE) mode: [expr {[llength [listed $report]] - $listed}] unconstrained endpoints, $listed listed"
 set report [capture {check_setup -verbose -multiple_clock -loops -generated_clocks}]
 foreach item [listed $report] {
   fail "clock structure: $item"
