@@ -78,11 +78,16 @@ image_%:
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/$*.def IMAGE=$(FLOW_BUILD)/$*.png \
 	  LEFS='$(PLATFORM_LEFS)' openroad -no_init -exit $(PROJECT_ROOT)/flow/image.tcl
 
-# The README's picture of the final layout, written from the final DEF.
-.PHONY: layout_picture
-layout_picture: $(RESULTS)/6_final.def
-	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(PROJECT_ROOT)/doc/layout.png \
-	  IMAGE_WIDTH=600 LEFS='$(PLATFORM_LEFS)' openroad -no_init -exit $(PROJECT_ROOT)/flow/image.tcl
+# PICTURES
+# The README's picture (doc/layout.png) and doc/placement.png show the final
+# placement with cells coloured by unit and the spares marked; doc/routed.png
+# shows the final routing with the supply mesh hidden.
+.PHONY: pictures
+pictures: $(RESULTS)/6_final.def
+	python3 scripts/placement_picture.py $< $(PROJECT_ROOT)/doc/layout.png 600 $(PLATFORM_LEFS)
+	python3 scripts/placement_picture.py $< $(PROJECT_ROOT)/doc/placement.png 2400 $(PLATFORM_LEFS)
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PROJECT_ROOT)/doc/routed.png \
+	  IMAGE_WIDTH=2000 LEFS='$(PLATFORM_LEFS)' openroad -no_init -exit $(PROJECT_ROOT)/flow/image.tcl
 
 check_%:
 	DEF=$(RESULTS)/$*.def LEFS='$(PLATFORM_LEFS)' FLOW_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
