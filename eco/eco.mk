@@ -114,7 +114,12 @@ eco_scan_shift: $(ECO_RESULTS)/6_final.v
 
 # EQUIVALENCE
 # The final netlist of stepping B against the patched RTL, by the project's
-# own equivalence job run from the patched copy.
+# own equivalence job run from the patched copy. The spare flop keeps its
+# name in the layout, so the checker's copy gives it the name that synthesis
+# gives the CTRL.RAISE_HOLD register, which the checker pairs by name.
+ECO_RENAME = spare_regs_raise_hold=u_regs.raise_hold$$$$_SDFFE_PP0P_
+
 .PHONY: eco_equivalence
 eco_equivalence: $(ECO_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_SRC) FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) equivalence_final
+	$(MAKE) --no-print-directory -C $(ECO_SRC) FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) \
+	  EQ_RENAME='$(ECO_RENAME)' equivalence_final

@@ -30,11 +30,13 @@ $(EQ_DIR)/ref/ref.v: $(RTL_FILES)
 	  $(addprefix $(PROJECT_ROOT)/,$(filter-out macros/%,$(RTL_FILES))) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
 
 # The hints describe the netlist of this RTL. A layout from older RTL still
-# runs, and the proof is expected to fail.
+# runs, and the proof is expected to fail. EQ_RENAME gives cells of the
+# checker's copy of a netlist the names of the registers they implement.
 define prove
 	mkdir -p $(EQ_DIR)/net
 	cmp -s $(EQ_DIR)/synth.v $(RESULTS)/1_2_yosys.v || echo "note: the layout did not start from the netlist of this RTL"
 	python3 scripts/drop_ports.py $(2) $(EQ_DIR)/net/$(1).v scan_out
+	$(if $(EQ_RENAME),python3 scripts/rename_cells.py $(EQ_DIR)/net/$(1).v $(foreach pair,$(EQ_RENAME),'$(pair)'))
 	sed -e 's|@NETLIST@|$(1).v|' -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e 's|@THREADS@|$(EQ_THREADS)|' \
 	  -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@NAME@|$(1)|' $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/$(1).yaml
 	@cd -P $(EQ_DIR) && start=`date +%s` && status=0 && \
