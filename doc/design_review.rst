@@ -275,3 +275,128 @@ for the review itself.
        loops, the stages and the lane count, with its run and the figures
        before and after.
      - the record's runs
+
+Review of release 1.0
+---------------------
+
+Stepping A ships first, and stepping B waits for the approval of
+``CTRL.RAISE_HOLD``, by which time stepping A's base layers are fixed. A
+review of release 1.0's stepping B, hand-off views and pictures against that
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - Release 1.0's stepping B adds 108 cells and removes the fill under
+       them (run 12), so it needs new masks for every layer. Sign-off's
+       frozen check with ``base_layers`` (the same cells in the same
+       places, fill too) fails it on each of them.
+     - high
+     - Stepping A keeps stepping B's 108 gates as spares, tied and
+       unloaded, fixed beside the registers they serve, and the change only
+       reconnects pins and routes the changed nets (specification, Spare
+       cells and Stepping B). Stepping B's configuration keeps ports, pins,
+       pin order, outline, clock tree and base layers, with nothing
+       excepted, and holds ``cells_added`` at 0.
+     - run 13: 0 cells added, 108 spares taken, router clean, stepping B's
+       frozen check; run 14 (release) pending
+   * - V2
+     - On the layouts of runs 07 and 12 the written shift constraints left
+       3,364 endpoints unconstrained in a standalone timer session, while
+       sign-off's constrained check found none in shift mode. The cause:
+       the standalone OpenSTA passes no rising clock edge through a clock
+       gate whose test pin is held at 1 by case analysis, so nothing behind
+       the 398 gates is timed. The layout tools' timer, which sign-off
+       runs, passes both edges.
+     - medium
+     - The written shift constraints hold ``scan_en`` at 1 on the scan
+       flops' SE pins instead of the port, and time the gates' test pins
+       from the port with the scan inputs' budget. The view check now
+       judges shift mode too. One endpoint stays listed in shift mode, the
+       core-ready synchronizer's data pin, which only the core reset's
+       maximum delay bounds there.
+     - run 13: ``make views``, 0 unconstrained endpoints and 1 listed in
+       shift mode, 0 in functional mode, for each stepping. The view check
+       fails on the written shift SDC of release 1.0 (3,363 endpoints and 1
+       listed)
+   * - P1
+     - ``doc/layout.png`` showed the routing only, and the lanes, macro
+       stacks and north band could not be told apart.
+     - low
+     - ``make pictures`` draws the README's picture and a larger
+       ``doc/placement.png`` from the final placement, with the macros,
+       the standard cells coloured by unit and the spares marked, and
+       ``doc/routed.png`` from the final routing.
+     - run 13 (``make pictures``)
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (spare cells and a metal-only stepping B) was
+reviewed by reading it against the requirements, the released project and
+the sign-off command's help. No flow was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - Unloaded spares that enter with the netlist are removed by the
+       flow's dead-logic removal before the post-floorplan step, and the
+       interval registers get their places only at detailed placement,
+       after the chains are stitched, so spares placed earlier land blind.
+     - high
+     - The spares enter right after the dead-logic removal, before the
+       floorplan database is written, and move beside their registers
+       right after detailed placement, where they are fixed. The stitch
+       takes the spare flop at its final place.
+     - run 13: utilization check with the spares, 108 spares and 352 tie
+       cells fixed, interval selects at most 2.59 um from their registers,
+       stepping B's interval loop at +39.6 ps
+   * - T2
+     - With no cell added or moved, sign-off's ``cells_added`` and the 1%
+       formula are 0 by construction, so a change that took 400 spares
+       would pass.
+     - high
+     - ``make check_spares`` compares both steppings' final netlists and
+       counts the spares whose pins changed, by cell, against 116 cells and
+       one flop. Its test shows it failing on a change that takes one spare
+       too many and on one that takes a second flop.
+     - run 13: 108 of 108 spares taken, 1 flop; ``make check_spares_test``
+       in CI
+   * - T3
+     - An own check of every cell's and fill's place would repeat
+       sign-off's frozen check of ``base_layers``.
+     - medium
+     - Places are left to sign-off, and the own check of macro and clock
+       cell places is removed.
+     - stepping B's sign-off (frozen) in run 13
+   * - T4
+     - A general reserve of 1% to 2% is 1,000 to 2,000 cells that serve no
+       function of either stepping, and at 62% it moves the die past the
+       goal of 36,400 um2.
+     - high
+     - The spares are stepping B's gate list and one flop, 108 cells.
+     - run 13: utilization and die area (goal) in stepping A's sign-off
+   * - T5
+     - Stepping B's scan check expects one more flop on the chain that the
+       added register joined, and a spare flop on a gated leaf would clock
+       ``CTRL.RAISE_HOLD`` only while that gate is open, with the tree
+       frozen.
+     - medium
+     - Stepping B's chains keep stepping A's lengths, and the spare flop
+       hangs on an ungated ``clk_core`` leaf.
+     - run 13: ``make eco_scan_shift`` (16 chains of stepping A's lengths)
+       and the stepping B bench on the final netlist in sign-off

@@ -24,11 +24,12 @@ the same in both folders.
    * - ``ragusa_rca.gds``
      - layout, cells and macros merged
      - none
-     - A and B, each its own
+     - A and B, each its own; B differs from A in the metal and via layers
+       only
    * - ``ragusa_rca.lef``
      - abstract: outline, pins, blockages
      - none
-     - A and B; the two files are equal on run 12's layouts, because
+     - A and B; the two files are equal on run 13's layouts, because
        stepping B keeps the outline and pins
    * - ``ragusa_rca.v``
      - final netlist, scan stitched

@@ -1,5 +1,5 @@
-Release notes, Ragusa-RCA 1.0
-=============================
+Release notes, Ragusa-RCA
+=========================
 
 Ragusa-RCA is the receive credit allocator of a 1.6 Tb/s NIC: one flat
 ASAP7 block, ``ragusa_rca``, at 1.12 GHz with four lanes, 32 register file
@@ -7,8 +7,103 @@ macros and an AHB-Lite configuration port at 400 MHz. Ports and registers are
 specified in :doc:`interface`, the design in :doc:`specification`, and the
 views and their use in the chip in :doc:`integration`.
 
+Release 1.1 (built, not yet released)
+-------------------------------------
+
+Release 1.1 makes stepping B a change of the metal and via layers only, so
+that it can be taken after stepping A's wafers have started. The RTL is the
+same as in 1.0 (stepping A frozen at commit b5b8871, stepping B the same
+patch), and so are the ports, pins, outline and die. Release 1.1 is not
+signed off until its whole release run has passed; until then release 1.0
+is the signed-off release.
+
+What changed
+~~~~~~~~~~~~
+
+- Stepping A carries stepping B's 107 gates and its flop as spare cells,
+  each input tied low through a tie cell of its own and each output
+  unloaded, fixed beside the registers it serves. They take 14.4 um2, and
+  their 352 tie cells 15.4 um2. Starting utilization is 62.08% (62.03% in
+  1.0).
+- Stepping B's change takes the spares and reconnects pins only. No cell is
+  added, removed, moved or resized, fill included, and only the changed
+  nets are routed again. Sign-off's frozen check of stepping B keeps ports,
+  pins, pin order, outline, clock tree and base layers, with nothing
+  excepted.
+- ``make check_spares`` counts the spares that the change takes, by cell,
+  against the specification's 116 cells and one flop.
+- The written shift constraints hold ``scan_en`` at 1 on the scan flops'
+  SE pins, so that a standalone OpenSTA session times every endpoint that
+  sign-off times (integration notes).
+- The README's picture and ``doc/placement.png`` show the placement by unit
+  with the spares marked, and ``doc/routed.png`` the routing.
+
+Spare mix and places
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps 25 spares: 20 AO22x1 interval selects, each beside its
+interval register, the AND3x1, AND3x4 and NAND3x2 of the hold select amid
+the lane's interval registers, and the INVx1 and AO21x1 of the raised bit
+beside the raised register. The register block keeps an AND3x1, two AND4x1,
+an INVx1, an AOI221x1, an INVx4 and an OR2x2 for the decode and read-back,
+and the SDFHx1 for ``CTRL.RAISE_HOLD``, amid the bridge registers. The spare
+flop is clocked from an ungated ``clk_core`` leaf and sits on a scan chain,
+so stepping B keeps stepping A's chains. The specification's section Spare
+cells names each spare and derives the 5 um bound between an interval
+select and its register from the interval loop's 60 ps reserve.
+
+Making the change in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` runs on a copy of stepping A's routed database. It finds
+each signal of the change by its logic function, then for each gate takes
+the spare of that name and cell, moves its input pins from their tie cells
+to the found signals and gives its output a new net. The interval registers'
+data pins, the read register's data pin and the raised bit's input gates
+move to the spares' outputs. The wires of the changed nets are removed, and
+the router routes them again on the flow's layers, moving other wires only
+where it must. The change script stops if a spare is missing, of another
+cell, taken twice, or if a signal is carried only in the opposite polarity,
+for which no spare inverter is kept.
+
+Figures of run 13 (working checkout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepping A
+     - stepping B
+   * - setup slack at 1.12 GHz, worst over modes and corners
+     - +35.9 ps (1.0: +36.3 ps)
+     - see run 13's record
+   * - hold slack, worst
+     - +8.5 ps (1.0: +8.8 ps)
+     - see run 13's record
+   * - interval loop at SS, routed
+     - +90.1 ps
+     - +39.6 ps
+   * - change against stepping A
+     -
+     - 108 spares taken (1 flop), 0 cells added, removed, moved or
+       resized, 848 nets rerouted
+
+Open in 1.1
+~~~~~~~~~~~
+
+- The whole release run (``make release`` in a fresh clone of the release
+  commit) has not run.
+- The items of 1.0 below stay open, except the 61 untimed AHB inputs of
+  the written shift constraints, which 1.1 times, and the open item on
+  stepping B's interval loop report, which ``make eco_loop_slack`` now
+  gives.
+
+Release 1.0
+-----------
+
 Steppings
----------
+~~~~~~~~~
 
 Release 1.0 has two steppings with the same ports, pins, pin order, outline
 and clock trees, the ``CTRL`` flop of stepping B excepted.
@@ -31,7 +126,7 @@ and clock trees, the ``CTRL`` flop of stepping B excepted.
      - ``build/views/b`` (``make views_b``)
 
 Raise hold
-----------
+~~~~~~~~~~
 
 ``CTRL.RAISE_HOLD`` is bit 8 of ``CTRL`` at offset 0x008. It resets to 0, so
 stepping B starts with every raise applied, as stepping A does. Software sets
@@ -47,7 +142,7 @@ The rule is step 7 of the event update in :doc:`specification`, and the
 stepping B bench run ``raise_hold`` checks it against the reference model.
 
 Figures
--------
+~~~~~~~
 
 The figures come from run 12, the release run: ``make release`` in a fresh
 clone of commit 9bfcc96 with an empty build folder, in which both
@@ -89,7 +184,7 @@ own checks and stepping B steps passed. The release is tagged
        moved, 351 nets rerouted; 0.10% of stepping A's 103,359 instances
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The register file macro has typical timing and power data only. The SS and
   FF timing models, and every figure that rests on the macro's timing or
@@ -113,7 +208,7 @@ Known limits
   ``clk_fabric`` budgets count from a register behind a clock gate.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The block has 32 register file macros at four lanes, not the 36 of the
   requirements, by the sizing rule (run 01); the grant margin is 1.45
