@@ -306,7 +306,8 @@ found the cases below.
        pin order, outline, clock tree and base layers, with nothing
        excepted, and holds ``cells_added`` at 0.
      - run 13: 0 cells added, 108 spares taken, router clean, stepping B's
-       frozen check; run 14 (release) pending
+       recorded sign-off run SIGNOFF PASS with the base layers kept; the
+       release run of 1.1 has not run
    * - V2
      - On the layouts of runs 07 and 12 the written shift constraints left
        3,364 endpoints unconstrained in a standalone timer session, while

@@ -75,12 +75,18 @@ Figures of run 13 (working checkout)
    * - figure
      - stepping A
      - stepping B
+   * - sign-off (recorded runs, not the release bars)
+     - every check passes; drc and lvs on a second run
+     - SIGNOFF PASS, 29 checks
    * - setup slack at 1.12 GHz, worst over modes and corners
      - +35.9 ps (1.0: +36.3 ps)
-     - see run 13's record
+     - +35.9 ps (1.0: +28.8 ps)
    * - hold slack, worst
      - +8.5 ps (1.0: +8.8 ps)
-     - see run 13's record
+     - +8.5 ps (1.0: +8.8 ps)
+   * - power; static drop (estimates)
+     - 279.4 mW; 1.56%
+     - 279.4 mW; 1.56%
    * - interval loop at SS, routed
      - +90.1 ps
      - +39.6 ps

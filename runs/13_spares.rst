@@ -146,11 +146,60 @@ passed.
      - 3.69%
      - 7.46%
 
-Sign-off's timing audit took 6,912 s against 4,466 s in run 12. Its cause
-was not looked into.
+Stepping B was then recorded the same way on its final layout (89 min):
+SIGNOFF PASS, 29 checks. Its frozen check kept ports, pins, pin order,
+outline, clock tree and base layers against stepping A's final layout (6 of
+6), and its goals passed: 7,635 raises ignored by the bench (at least 1), 0
+cells added (at most 0), 0 cells resized and 848 nets rerouted (recorded).
+The final netlist was proved equal to the patched RTL (equiv and rtl),
+with the spare flop in the place of the ``CTRL.RAISE_HOLD`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - stepping B, run 12
+     - stepping B, run 13
+   * - verdict
+     - SIGNOFF PASS, 30 checks (release bars)
+     - SIGNOFF PASS, 29 checks (record)
+   * - setup slack, worst
+     - +28.8 ps
+     - +35.9 ps
+   * - hold slack, worst (FF)
+     - +8.8 ps
+     - +8.5 ps
+   * - power; static drop (estimates)
+     - 279.6 mW; 1.56%
+     - 279.4 mW; 1.56%
+   * - wire length
+     - 807,115 um
+     - 802,816 um
+   * - cells added, removed, resized, moved
+     - 108, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 351
+     - 848
+
+In run 12 stepping B's worst setup path was one of the change's own paths
+(+28.8 ps). In run 13 the change's worst path keeps +39.6 ps, so stepping
+B's worst setup slack is stepping A's, +35.9 ps.
+
+Sign-off's timing audit took 6,912 s for stepping A and 5,353 s for stepping
+B, against 4,466 s in run 12. Its cause was not looked into. A whole
+``make release`` would now take about four hours here.
+
+CI (``.ci/run`` in a fresh clone of 61552c5 with an empty home folder)
+passed 8 of 8 steps in 16 min, the spare count's test among them, and its
+flow rebuilt the same final netlist as the working checkout (equal
+checksum).
+
+Excerpts: ``runs/13/signoff_record_a.txt``, ``runs/13/signoff_drc_lvs_a.txt``,
+``runs/13/signoff_record_b.txt`` and ``runs/13/own_checks.txt``.
 
 Not run
 -------
 
-The release run of 1.1 (``make release`` in a fresh clone) was not run in
-this session.
+The release run of 1.1 (``make release`` in a fresh clone of the release
+commit, both sign-off runs under the release bars) has not run.

@@ -29,3 +29,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12b,9bfcc96,4,signoff,28.8,0,8.8,,0,,same run: stepping B SIGNOFF PASS under the release bars (30 checks; goals 5 of 5; record 19 of 19); 156 minutes in all
 13a,bf8c0cf,4,route,28.9,0,,4 tracks,0,,"stepping A with the 108 spares and 352 tie cells fixed beside their registers; flow from run 12's synthesized netlist on 8 threads in 234 s; utilization 62.08%"
 13b,2b563f0,4,signoff,35.9,0,8.5,,0,,"stepping A signoff run --record in the working checkout: 26 checks pass; drc and lvs read a GDS broken by a second merge and pass with --only on the flow's GDS"
+13c,61552c5,4,signoff,35.9,0,8.5,,0,,"stepping B signoff run --record in the working checkout: SIGNOFF PASS (29 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted)"
