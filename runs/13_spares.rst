@@ -193,7 +193,11 @@ B, against 4,466 s in run 12. Its cause was not looked into. A whole
 CI (``.ci/run`` in a fresh clone of 61552c5 with an empty home folder)
 passed 8 of 8 steps in 16 min, the spare count's test among them, and its
 flow rebuilt the same final netlist as the working checkout (equal
-checksum).
+checksum). In the same clone, every stepping B step and own check of ``make
+signoff`` then passed (``runs/13/fresh_clone_steps.txt``), with stepping
+B's final netlist and DEF equal to the working checkout's and the same
+figures (utilization 62.08%, 108 spares taken, interval loop +90.1 ps and
++39.6 ps).
 
 Excerpts: ``runs/13/signoff_record_a.txt``, ``runs/13/signoff_drc_lvs_a.txt``,
 ``runs/13/signoff_record_b.txt`` and ``runs/13/own_checks.txt``.
