@@ -306,8 +306,9 @@ found the cases below.
        pin order, outline, clock tree and base layers, with nothing
        excepted, and holds ``cells_added`` at 0.
      - run 13: 0 cells added, 108 spares taken, router clean, stepping B's
-       recorded sign-off run SIGNOFF PASS with the base layers kept; the
-       release run of 1.1 has not run
+       recorded sign-off run SIGNOFF PASS with the base layers kept; run 14
+       (release 1.1): both steppings SIGNOFF PASS under the release bars,
+       stepping B's frozen check 6 of 6 with the base layers kept
    * - V2
      - On the layouts of runs 07 and 12 the written shift constraints left
        3,364 endpoints unconstrained in a standalone timer session, while
@@ -326,7 +327,8 @@ found the cases below.
      - run 13: ``make views``, 0 unconstrained endpoints and 1 listed in
        shift mode, 0 in functional mode, for each stepping. The view check
        fails on the written shift SDC of release 1.0 (3,363 endpoints and 1
-       listed)
+       listed). Run 14: the same counts, and the written SDC files are
+       equal to run 13's
    * - P1
      - ``doc/layout.png`` showed the routing only, and the lanes, macro
        stacks and north band could not be told apart.
@@ -365,7 +367,8 @@ the sign-off command's help. No flow was run for the review itself.
        takes the spare flop at its final place.
      - run 13: utilization check with the spares, 108 spares and 352 tie
        cells fixed, interval selects at most 2.59 um from their registers,
-       stepping B's interval loop at +39.6 ps
+       stepping B's interval loop at +39.6 ps; run 14: the same layout
+       rebuilt from a fresh clone, loop +39.6 ps
    * - T2
      - With no cell added or moved, sign-off's ``cells_added`` and the 1%
        formula are 0 by construction, so a change that took 400 spares
@@ -375,22 +378,23 @@ the sign-off command's help. No flow was run for the review itself.
        counts the spares whose pins changed, by cell, against 116 cells and
        one flop. Its test shows it failing on a change that takes one spare
        too many and on one that takes a second flop.
-     - run 13: 108 of 108 spares taken, 1 flop; ``make check_spares_test``
-       in CI
+     - run 13 and run 14: 108 of 108 spares taken, 1 flop; ``make
+       check_spares_test`` in CI
    * - T3
      - An own check of every cell's and fill's place would repeat
        sign-off's frozen check of ``base_layers``.
      - medium
      - Places are left to sign-off, and the own check of macro and clock
        cell places is removed.
-     - stepping B's sign-off (frozen) in run 13
+     - stepping B's sign-off (frozen) in runs 13 and 14
    * - T4
      - A general reserve of 1% to 2% is 1,000 to 2,000 cells that serve no
        function of either stepping, and at 62% it moves the die past the
        goal of 36,400 um2.
      - high
      - The spares are stepping B's gate list and one flop, 108 cells.
-     - run 13: utilization and die area (goal) in stepping A's sign-off
+     - runs 13 and 14: utilization and die area (goal) in stepping A's
+       sign-off
    * - T5
      - Stepping B's scan check expects one more flop on the chain that the
        added register joined, and a spare flop on a gated leaf would clock
@@ -399,5 +403,5 @@ the sign-off command's help. No flow was run for the review itself.
      - medium
      - Stepping B's chains keep stepping A's lengths, and the spare flop
        hangs on an ungated ``clk_core`` leaf.
-     - run 13: ``make eco_scan_shift`` (16 chains of stepping A's lengths)
-       and the stepping B bench on the final netlist in sign-off
+     - runs 13 and 14: ``make eco_scan_shift`` (16 chains of stepping A's
+       lengths) and the stepping B bench on the final netlist in sign-off

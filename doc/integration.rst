@@ -29,8 +29,8 @@ the same in both folders.
    * - ``ragusa_rca.lef``
      - abstract: outline, pins, blockages
      - none
-     - A and B; the two files are equal on run 13's layouts, because
-       stepping B keeps the outline and pins
+     - A and B; the two files are equal on the layouts of runs 13 and
+       14, because stepping B keeps the outline and pins
    * - ``ragusa_rca.v``
      - final netlist, scan stitched
      - none
@@ -155,7 +155,7 @@ The block is held to a static drop of 3% on each rail, with its supply fed
 at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is
 shared between the levels, because their drops add: the chip's grid must
 keep its own share below what the block leaves. Sign-off measured 1.56%
-(10.9 mV, on VSS) at 279.5 mW with ideal supplies on the M9 straps of each
+(10.95 mV, on VSS) at 279.4 mW with ideal supplies on the M9 straps of each
 net (10.8 um pitch), so the chip may drop about 1.4% up to those straps
-(run 11). Both figures are estimates, because the macros' power comes from
+(run 14, release 1.1; 279.5 mW in run 11). Both figures are estimates, because the macros' power comes from
 their typical Liberty.

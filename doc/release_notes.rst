@@ -7,15 +7,14 @@ macros and an AHB-Lite configuration port at 400 MHz. Ports and registers are
 specified in :doc:`interface`, the design in :doc:`specification`, and the
 views and their use in the chip in :doc:`integration`.
 
-Release 1.1 (built, not yet released)
--------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 makes stepping B a change of the metal and via layers only, so
 that it can be taken after stepping A's wafers have started. The RTL is the
 same as in 1.0 (stepping A frozen at commit b5b8871, stepping B the same
-patch), and so are the ports, pins, outline and die. Release 1.1 is not
-signed off until its whole release run has passed; until then release 1.0
-is the signed-off release.
+patch), and so are the ports, pins, outline and die. Release 1.1 is signed
+off by run 14 and tagged ``release-1.1``; release 1.0 keeps its tag.
 
 What changed
 ~~~~~~~~~~~~
@@ -66,8 +65,16 @@ where it must. The change script stops if a spare is missing, of another
 cell, taken twice, or if a signal is carried only in the opposite polarity,
 for which no spare inverter is kept.
 
-Figures of run 13 (working checkout)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures
+~~~~~~~
+
+The figures come from run 14, the release run: ``make release`` in a fresh
+clone of commit 6d19438 with an empty build folder, in which both
+configurations gave SIGNOFF PASS under sign-off's release bars and all 20
+own checks and stepping B steps passed (177 minutes on 8 cores). The
+release is tagged ``release-1.1``; the tagged commit adds only documents and
+records to 6d19438. The netlists and DEF files are byte for byte those of
+run 13, the first build of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -75,35 +82,53 @@ Figures of run 13 (working checkout)
    * - figure
      - stepping A
      - stepping B
-   * - sign-off (recorded runs, not the release bars)
-     - every check passes; drc and lvs on a second run
+   * - sign-off, release bars
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (frozen with base layers 6 of 6, goals 4
+       of 4)
    * - setup slack at 1.12 GHz, worst over modes and corners
      - +35.9 ps (1.0: +36.3 ps)
      - +35.9 ps (1.0: +28.8 ps)
    * - hold slack, worst
      - +8.5 ps (1.0: +8.8 ps)
      - +8.5 ps (1.0: +8.8 ps)
-   * - power; static drop (estimates)
-     - 279.4 mW; 1.56%
-     - 279.4 mW; 1.56%
+   * - grants, sustained workload
+     - 3,563 grants/us (3,100 required)
+     - 3,563 grants/us
+   * - power; static drop, worst rail (estimates)
+     - 279.4 mW; 1.56% (1.0: 279.5 mW)
+     - 279.4 mW; 1.56% (1.0: 279.6 mW)
+   * - die; starting utilization
+     - 267.84 x 135.0 um, 36,158 um2; 62.08% (1.0: 62.03%)
+     - the same outline, pins and base layers
+   * - placed standard cells; synthesized cells; macros
+     - 96,682 (1.0: 96,304); 87,365; 32
+     - 96,682; 87,554; 32
    * - interval loop at SS, routed
      - +90.1 ps
      - +39.6 ps
    * - change against stepping A
      -
-     - 108 spares taken (1 flop), 0 cells added, removed, moved or
-       resized, 848 nets rerouted
+     - 108 spares taken (107 gates, 1 flop), 0 cells added, removed,
+       moved or resized, 848 nets rerouted (1.0: 108 cells added, 351
+       nets rerouted)
 
 Open in 1.1
 ~~~~~~~~~~~
 
-- The whole release run (``make release`` in a fresh clone of the release
-  commit) has not run.
-- The items of 1.0 below stay open, except the 61 untimed AHB inputs of
-  the written shift constraints, which 1.1 times, and the open item on
-  stepping B's interval loop report, which ``make eco_loop_slack`` now
-  gives.
+- 32 register file macros at four lanes, not the 36 of the requirements,
+  by the sizing rule (run 01); the grant margin is 1.45 rather than 2.2.
+- No bench assertion or proof covers the case analysis of either mode, or
+  the stability of the bridge's held buses during the handshake.
+- The known limits of 1.0 below stay, except the untimed shift endpoints of
+  the written constraints: 1.1's shift SDC times every endpoint in
+  OpenSTA, with one listed (the core-ready synchronizer's data pin, bounded
+  by the core reset's maximum delay alone).
+- In stepping B the interval loop's worst path runs through the lane 0
+  hold select's complement, 44.6 um from the one interval register that
+  placement put apart from the others; the loop keeps +39.6 ps.
+- Stepping B's 1% goal of 1.0 is gone: with no cell added or moved it is 0
+  by construction, and ``make check_spares`` bounds the change instead.
 
 Release 1.0
 -----------
@@ -212,6 +237,10 @@ Known limits
 - In shift mode the written constraints leave 61 register inputs of the AHB
   front end untimed in OpenSTA, because their
   ``clk_fabric`` budgets count from a register behind a clock gate.
+  (Correction, finding V2: 1.0's written shift constraints leave 3,364
+  endpoints untimed in OpenSTA, these 61 among them, because OpenSTA
+  passes no rising clock edge through a clock gate whose test pin is held
+  by case analysis. Release 1.1 corrects the written constraints.)
 
 Open items
 ~~~~~~~~~~

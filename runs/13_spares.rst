@@ -206,4 +206,5 @@ Not run
 -------
 
 The release run of 1.1 (``make release`` in a fresh clone of the release
-commit, both sign-off runs under the release bars) has not run.
+commit, both sign-off runs under the release bars) has not run. It ran
+afterwards as run 14 (``runs/14_release.rst``).

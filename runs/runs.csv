@@ -30,3 +30,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13a,bf8c0cf,4,route,28.9,0,,4 tracks,0,,"stepping A with the 108 spares and 352 tie cells fixed beside their registers; flow from run 12's synthesized netlist on 8 threads in 234 s; utilization 62.08%"
 13b,2b563f0,4,signoff,35.9,0,8.5,,0,,"stepping A signoff run --record in the working checkout: 26 checks pass; drc and lvs read a GDS broken by a second merge and pass with --only on the flow's GDS"
 13c,61552c5,4,signoff,35.9,0,8.5,,0,,"stepping B signoff run --record in the working checkout: SIGNOFF PASS (29 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted)"
+14,6d19438,4,signoff,35.9,0,8.5,4 tracks,0,,"make release in a fresh clone: stepping A SIGNOFF PASS under the release bars (29 checks; record 17 of 17); 20 own checks and stepping B steps pass; netlists and DEF equal to run 13's"
+14,6d19438,4,signoff,35.9,0,8.5,,0,,"same run: stepping B SIGNOFF PASS under the release bars (30 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted); 177 minutes in all"
