@@ -10,6 +10,10 @@ EQ_REF_CMD = $(GATESYN) ref --top ragusa_rca -G NUM_LANES=$(NUM_LANES) --remove-
 EQ_LIB_FLAG = --lib
 EQ_JOB_TEMPLATE = $(PROJECT_ROOT)/tools/equivalence.yaml.in
 EQ_RUN = $(EQCHECK) --config
+# eq_ref(FINDINGS,OUTPUT) writes the reference netlist of the RTL files that
+# follow it; eq_verdict(LOG) prints the checker's last verdict in a log.
+eq_ref = $(EQ_REF_CMD) $(addprefix $(EQ_LIB_FLAG) ,$(EQ_LIBS)) --findings $(1) -o $(2)
+eq_verdict = grep -h 'Verdict' $(1) | tail -n 1 | sed 's/^.*Verdict: //'
 
 # GATE-LEVEL SIMULATION
 # The netlist runs without the cell models' path delays and timing checks.
