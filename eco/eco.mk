@@ -25,7 +25,7 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES)
 eco_bench: $(ECO_SRC)/.patched
 	mkdir -p $(ECO_BUILD)/tb
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(PROJECT_ROOT)/tb/bench.mk \
-	  SIM_VERILATE='$(SIM_VERILATE)' BENCH_DIR=$(ECO_BUILD)/tb TESTS='$(ECO_TESTS)' compare > $(ECO_BUILD)/tb/compare.log
+	  BENCH_DIR=$(ECO_BUILD)/tb TESTS='$(ECO_TESTS)' compare > $(ECO_BUILD)/tb/compare.log
 	cat $(ECO_BUILD)/tb/compare.log
 	@runs=`grep -cE '^[a-z0-9_]+: ' $(ECO_BUILD)/tb/compare.log`; \
 	  passing=`grep -E '^[a-z0-9_]+: ' $(ECO_BUILD)/tb/compare.log | grep -c ' BENCH PASS '`; \

@@ -26,7 +26,7 @@ $(EQ_DIR)/hints/hints.lec: $(RTL_FILES) constraints/func.sdc constraints/common.
 
 $(EQ_DIR)/ref/ref.v: $(RTL_FILES)
 	mkdir -p $(dir $@)
-	$(EQ_REF_CMD) $(addprefix $(EQ_LIB_FLAG) ,$(EQ_LIBS)) --findings $(EQ_DIR)/ref/findings.txt -o $@ \
+	$(call eq_ref,$(EQ_DIR)/ref/findings.txt,$@) \
 	  $(addprefix $(PROJECT_ROOT)/,$(filter-out macros/%,$(RTL_FILES))) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
 
 # The hints describe the netlist of this RTL. A layout from older RTL still
@@ -41,7 +41,7 @@ define prove
 	  -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@NAME@|$(1)|' $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/$(1).yaml
 	@cd -P $(EQ_DIR) && start=`date +%s` && status=0 && \
 	  { $(EQ_RUN) $(1).yaml > $(1).out 2>&1 || status=$$?; } && \
-	  grep -h 'Verdict' $(1).out | tail -n 1 | sed 's/^.*Verdict: //' | cut -c1-240; \
+	  $(call eq_verdict,$(1).out) | cut -c1-240; \
 	  echo "equivalence $(1): exit $$status after $$((`date +%s` - start)) s"; \
 	  [ $$status -eq 0 ]
 endef
@@ -89,7 +89,7 @@ scan_shift: $(MODEL_DIR)/cells.f
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(STITCH_LOG) $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
 	grep -v '^ok' $(SCAN_DIR)/chains.log; \
 	touch $(SCAN_DIR)/chains.f; \
-	$(SIM_GATES) -f $(SCAN_DIR)/files.f --top scan_shift_tb `cat $(SCAN_DIR)/chains.f` > $(SCAN_DIR)/run.log 2>&1 || status=1; \
+	$(call sim_run,$(SIM_GATES),$(SCAN_DIR)/files.f,scan_shift_tb) `cat $(SCAN_DIR)/chains.f` > $(SCAN_DIR)/run.log 2>&1 || status=1; \
 	grep -E '^chain|SCAN' $(SCAN_DIR)/run.log; \
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log || status=1; \
 	exit $$status
@@ -191,8 +191,11 @@ check_utilization:
 	  $(LAYOUT_BATCH) scripts/check_utilization.tcl > $(HANDOFF)/utilization.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|utilization|cells|macros|core)' $(HANDOFF)/utilization.log; exit $$status
 
+INSERT_LATENCY_DIR = $(HANDOFF)/insert_latency
 check_insert_latency:
-	SIM_ASSERT_BUILD='$(SIM_ASSERT_BUILD)' scripts/check_insert_latency.sh $(HANDOFF)/insert_latency $(RTL_FILES)
+	SIM_ASSERT_BENCH='$(call sim_build,$(SIM_ASSERT_BUILD),3,tb_ragusa_rca,$(PROJECT_ROOT)/rtl,$(INSERT_LATENCY_DIR)/obj)' \
+	  SIM_ASSERT_BINARY='$(call sim_binary,$(INSERT_LATENCY_DIR)/obj,tb_ragusa_rca)' SIM_ASSERT_MESSAGE='$(SIM_ASSERT_MESSAGE)' \
+	  scripts/check_insert_latency.sh $(INSERT_LATENCY_DIR) $(RTL_FILES)
 
 check_placed:
 	$(MAKE) --no-print-directory def_3_place

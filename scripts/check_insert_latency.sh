@@ -1,8 +1,12 @@
 #!/bin/bash
-# Usage: SIM_ASSERT_BUILD=... check_insert_latency.sh OUT_DIR RTL_FILES...
+# Usage: SIM_ASSERT_BENCH=... SIM_ASSERT_BINARY=... SIM_ASSERT_MESSAGE=...
+#        check_insert_latency.sh OUT_DIR RTL_FILES...
+# SIM_ASSERT_BENCH builds the bench with assertions on from the files that
+# follow it into SIM_ASSERT_BINARY, and a failed assertion prints a line that
+# begins with SIM_ASSERT_MESSAGE.
 set -u
-if [ -z "${SIM_ASSERT_BUILD:-}" ] || [ $# -lt 2 ]; then
-  echo "FAIL give SIM_ASSERT_BUILD, an output folder and the RTL files"
+if [ -z "${SIM_ASSERT_BENCH:-}" ] || [ -z "${SIM_ASSERT_BINARY:-}" ] || [ -z "${SIM_ASSERT_MESSAGE:-}" ] || [ $# -lt 2 ]; then
+  echo "FAIL give SIM_ASSERT_BENCH, SIM_ASSERT_BINARY, SIM_ASSERT_MESSAGE, an output folder and the RTL files"
   exit 2
 fi
 out_dir=$1
@@ -21,20 +25,19 @@ echo "ok   a_insert_latency stands in $lane"
 # BENCH WITH ASSERTIONS ON
 # A probe bound into each lane counts the cycles in which the assertion's
 # condition holds, so a run in which it judged nothing is caught.
-$SIM_ASSERT_BUILD --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_ragusa_rca \
-  -I"$root/rtl" --Mdir "$out_dir/obj" "$@" "$root/model/rca_model.sv" "$root/tb/tb_ragusa_rca.sv" \
+$SIM_ASSERT_BENCH "$@" "$root/model/rca_model.sv" "$root/tb/tb_ragusa_rca.sv" \
   "$root/tests/insert_latency_probe.sv" > "$out_dir/build.log" 2>&1
-if [ ! -x "$out_dir/obj/Vtb_ragusa_rca" ]; then
+if [ ! -x "$SIM_ASSERT_BINARY" ]; then
   grep -m 10 -i error "$out_dir/build.log"
   echo "FAIL the bench did not build, see $out_dir/build.log"
   exit 1
 fi
 
 status=0
-(cd "$root" && "$out_dir/obj/Vtb_ragusa_rca" +test=workload +period_ns=0.8928) > "$out_dir/workload.log" 2>&1 || status=$?
+(cd "$root" && "$SIM_ASSERT_BINARY" +test=workload +period_ns=0.8928) > "$out_dir/workload.log" 2>&1 || status=$?
 misses=0
-if grep -q 'Assertion failed' "$out_dir/workload.log"; then
-  grep -m 3 'Assertion failed' "$out_dir/workload.log"
+if grep -q "$SIM_ASSERT_MESSAGE" "$out_dir/workload.log"; then
+  grep -m 3 "$SIM_ASSERT_MESSAGE" "$out_dir/workload.log"
   misses=$((misses + 1))
 fi
 if [ "$status" -ne 0 ] || ! grep -q '^BENCH PASS' "$out_dir/workload.log" || grep -q 'BENCH FAIL' "$out_dir/workload.log"; then

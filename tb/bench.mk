@@ -10,11 +10,15 @@ BENCH_FILES = model/rca_model.sv tb/tb_ragusa_rca.sv
 TOP = tb_ragusa_rca
 TESTS = workload hot one_lane backpressure wheel handles registers core_reset fabric_reset reset_sweep
 
-SIM_FLAGS = --binary --timing -j $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-  --top-module $(TOP) -Irtl
+# The simulator's options stand with the tools; stepping B's bench runs this
+# file alone and reads them from there.
+ifeq ($(origin sim_build),undefined)
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
+endif
 
-BINARY = $(BENCH_DIR)/obj/V$(TOP)
-LANES5_BINARY = $(BENCH_DIR)/lanes5/obj/V$(TOP)
+
+BINARY = $(call sim_binary,$(BENCH_DIR)/obj,$(TOP))
+LANES5_BINARY = $(call sim_binary,$(BENCH_DIR)/lanes5/obj,$(TOP))
 
 .PHONY: build compare unordered selfcheck lanes5 four_state lint clean
 
@@ -22,7 +26,8 @@ build: $(BINARY)
 
 $(BINARY): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
-	$(SIM_VERILATE) $(SIM_FLAGS) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	$(call sim_build,$(SIM_VERILATE),$(BUILD_JOBS),$(TOP),rtl,$(BENCH_DIR)/obj) $(RTL_FILES) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1
 
 # every run against the design
 compare: $(BINARY)
@@ -49,7 +54,7 @@ selfcheck: $(BINARY)
 $(LANES5_BINARY): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/lanes5
 	sed 's/^  ragusa_rca dut (/  ragusa_rca #(.NUM_LANES(NUM_LANES)) dut (/' tb/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv
-	$(SIM_VERILATE) $(SIM_FLAGS) -GNUM_LANES=5 --Mdir $(BENCH_DIR)/lanes5/obj $(RTL_FILES) \
+	$(call sim_build,$(SIM_VERILATE),$(BUILD_JOBS),$(TOP),rtl,$(BENCH_DIR)/lanes5/obj) $(call sim_param,NUM_LANES,5) $(RTL_FILES) \
 	  model/rca_model.sv $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/build.log 2>&1
 
 lanes5: $(LANES5_BINARY)
@@ -62,10 +67,10 @@ lanes5: $(LANES5_BINARY)
 FOUR_STATE_FILES ?= $(RTL_FILES)
 
 four_state:
-	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" tests/four_state.sh $(BENCH_DIR)/four_state $(FOUR_STATE_FILES)
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_FILES_FLAG="$(SIM_FILES_FLAG)" SIM_TOP_FLAG="$(SIM_TOP_FLAG)" tests/four_state.sh $(BENCH_DIR)/four_state $(FOUR_STATE_FILES)
 
 lint:
-	$(SIM_VERILATE) --lint-only -Wall -Wno-DECLFILENAME -Wno-WIDTH -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --timing --top-module rca_model model/rca_model.sv
+	$(SIM_LINT) rca_model model/rca_model.sv
 
 clean:
 	rm -rf $(BENCH_DIR)

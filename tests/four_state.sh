@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-if [ -z "${SIM_FOUR_STATE:-}" ]; then
-  echo "four_state: SIM_FOUR_STATE is not set" >&2
+if [ -z "${SIM_FOUR_STATE:-}" ] || [ -z "${SIM_FILES_FLAG:-}" ] || [ -z "${SIM_TOP_FLAG:-}" ]; then
+  echo "four_state: SIM_FOUR_STATE, SIM_FILES_FLAG and SIM_TOP_FLAG must be set" >&2
   exit 2
 fi
 if [ $# -lt 2 ]; then
@@ -18,7 +18,7 @@ mkdir -p "$out_dir"
 printf '%s\n' "$@" "$root/tests/four_state_tb.sv" > "$out_dir/files.f"
 
 status=0
-$SIM_FOUR_STATE -f "$out_dir/files.f" --top four_state_tb > "$out_dir/run.log" 2>&1 || status=$?
+$SIM_FOUR_STATE $SIM_FILES_FLAG "$out_dir/files.f" $SIM_TOP_FLAG four_state_tb > "$out_dir/run.log" 2>&1 || status=$?
 
 grep -E 'FOUR STATE|four-state run' "$out_dir/run.log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^FOUR STATE PASS' "$out_dir/run.log"; then
