@@ -413,7 +413,14 @@ by a four-phase handshake:
 4. The core lowers ``ack`` when the synchronized ``req`` is low.
 
 ``rdata``, address and data are held stable while they cross, so they are
-sampled under the handshake without synchronizers.
+sampled under the handshake without synchronizers. The constraints time them
+with a maximum delay of one core period and no hold check, which holds only
+while they are stable: the request bus (address, direction and data) must
+not change while ``req`` is high, nor ``rdata`` while ``ack`` is high. The
+bench checks both with a probe bound into each side of the bridge (``make
+check_bridge_hold``), which fails on a copy of the front end that raises
+``req`` one edge before it takes ``hwdata``, and on a copy of the core side
+that loads ``rdata`` in every cycle.
 
 Resets
 ------

@@ -191,6 +191,30 @@ check_utilization:
 	  $(LAYOUT_BATCH) scripts/check_utilization.tcl > $(HANDOFF)/utilization.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|utilization|cells|macros|core)' $(HANDOFF)/utilization.log; exit $$status
 
+# BRIDGE HOLD
+# The bench with a probe bound into both sides of the register bridge: every
+# bench test runs, and a held bus that changes while its handshake holds it
+# fails the check. Its test runs it on two faulty copies of the RTL, one for
+# each side, and passes only when the check fails on both with held bus
+# changes counted.
+BRIDGE_HOLD_DIR = $(HANDOFF)/bridge_hold
+bridge_hold = SIM_BENCH='$(call sim_build,$(SIM_VERILATE),3,tb_ragusa_rca,$(PROJECT_ROOT)/rtl,$(1)/obj)' \
+  SIM_BENCH_BINARY='$(call sim_binary,$(1)/obj,tb_ragusa_rca)' scripts/check_bridge_hold.sh $(1)
+
+.PHONY: check_bridge_hold check_bridge_hold_test
+check_bridge_hold:
+	$(call bridge_hold,$(BRIDGE_HOLD_DIR)) $(RTL_FILES)
+
+check_bridge_hold_test:
+	tests/bridge_hold_mutants.sh $(BRIDGE_HOLD_DIR)/test $(RTL_FILES)
+	@status=0; for side in request read; do \
+	  $(call bridge_hold,$(BRIDGE_HOLD_DIR)/test/$$side/run) $(addprefix $(BRIDGE_HOLD_DIR)/test/$$side/rtl/,$(notdir $(RTL_FILES))) \
+	    > $(BRIDGE_HOLD_DIR)/test/$$side.txt 2>&1 && { echo "FAIL the check passed the faulty $$side side"; status=1; continue; }; \
+	  if grep -qE '^bridge hold: .* [1-9][0-9]* held bus changes' $(BRIDGE_HOLD_DIR)/test/$$side.txt; then \
+	    echo "ok   the check fails the faulty $$side side: `tail -n 1 $(BRIDGE_HOLD_DIR)/test/$$side.txt`"; \
+	  else echo "FAIL the check failed the faulty $$side side without a held bus change"; tail -n 3 $(BRIDGE_HOLD_DIR)/test/$$side.txt; status=1; fi; \
+	done; exit $$status
+
 INSERT_LATENCY_DIR = $(HANDOFF)/insert_latency
 check_insert_latency:
 	SIM_ASSERT_BENCH='$(call sim_build,$(SIM_ASSERT_BUILD),3,tb_ragusa_rca,$(PROJECT_ROOT)/rtl,$(INSERT_LATENCY_DIR)/obj)' \
@@ -217,7 +241,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
-  slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency \
+  slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency bridge_hold=check_bridge_hold \
   loops=loop_slack
 
 .PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record release

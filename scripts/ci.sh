@@ -42,6 +42,12 @@ step eco_bench stepping_b_bench
 # The spare count must fail a change that takes one spare too many.
 step spare_count_test make check_spares_test
 
+# BRIDGE HOLD
+# The bridge's held buses stay still while their handshake holds them, and
+# the check fails on a faulty copy of each side of the bridge.
+step bridge_hold make check_bridge_hold
+step bridge_hold_test make check_bridge_hold_test
+
 # LAYOUT
 step flow make finish def_3_place
 step early signoff run signoff/ragusa_rca.toml --early build/flow/results/asap7/ragusa_rca/base/3_place.def --out build/signoff_early
