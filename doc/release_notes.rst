@@ -119,7 +119,9 @@ Open in 1.1
 - 32 register file macros at four lanes, not the 36 of the requirements,
   by the sizing rule (run 01); the grant margin is 1.45 rather than 2.2.
 - No bench assertion or proof covers the case analysis of either mode, or
-  the stability of the bridge's held buses during the handshake.
+  the stability of the bridge's held buses during the handshake. (After
+  the release, ``make check_bridge_hold`` checks the held buses in the
+  bench, run 15.)
 - The known limits of 1.0 below stay, except the untimed shift endpoints of
   the written constraints: 1.1's shift SDC times every endpoint in
   OpenSTA, with one listed (the core-ready synchronizer's data pin, bounded

@@ -32,3 +32,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13c,61552c5,4,signoff,35.9,0,8.5,,0,,"stepping B signoff run --record in the working checkout: SIGNOFF PASS (29 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted)"
 14,6d19438,4,signoff,35.9,0,8.5,4 tracks,0,,"make release in a fresh clone: stepping A SIGNOFF PASS under the release bars (29 checks; record 17 of 17); 20 own checks and stepping B steps pass; netlists and DEF equal to run 13's"
 14,6d19438,4,signoff,35.9,0,8.5,,0,,"same run: stepping B SIGNOFF PASS under the release bars (30 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted); 177 minutes in all"
+15a,c1a66b9,4,bench,,,,,,,"simulator and checker options moved into tools/: the same commands by make -n; bench, lint, four-state, insert latency, stepping B bench, scan shift and equivalence pass on run 14's layout"
+15b,97cb2f6,4,bench,,,,,,,"make check_bridge_hold: 1,033 requests and 1,029 acknowledges judged, 0 held bus changes; its test fails both faulty copies (29 and 233 changes)"
