@@ -3,6 +3,7 @@
   "files": [
     "rtl/rca_pkg.sv",
     "rtl/ragusa_rca.sv",
+    "rtl/rca_clock_gate.sv",
     "rtl/rca_ahb_slave.sv",
     "rtl/rca_bridge_core.sv",
     "rtl/rca_grant_fifo.sv",

@@ -471,7 +471,8 @@ Test
 Full scan has 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_fabric``,
 stitched by location. Flops are swapped for scan flops after the floorplan. No
 chain ends on a synchronizer's first stage. Clock gates are inferred by
-synthesis from enables and take ``scan_en`` on their test pin. ``scan_mode``
+synthesis from enables, the register files' gates are instantiated (Clocks),
+and every gate takes ``scan_en`` on its test pin. ``scan_mode``
 bypasses the reset synchronizers, so that the resets are controlled from their
 pins in test. In ``shift`` both clocks run at 100 MHz.
 
@@ -499,15 +500,88 @@ the reset state, each through a two-flop synchronizer, and the held address,
 data and read data, which are qualified by the handshake. Each is bounded in
 the constraints by a maximum delay of one ``clk_core`` period.
 
-The SRAM clock pins are hung on the clock ahead of the registers that feed
-them, so that the 50 ps hold of their inputs is met by skew instead of by
-buffers. They have a tree of their own, rooted on the clock port's net beside
-the register tree's first buffer. Both trees cross the die from the west-edge
+The register files' clock gates are hung on the clock ahead of the registers
+that feed the macros, so that the 50 ps hold of the macro inputs is met by skew
+instead of by buffers. The gates have a tree of their own, rooted on the clock
+port's net beside the register tree's first buffer. Both trees cross the die from the west-edge
 pin, so alone they would end at about the same time; the register tree
 therefore gets delay buffers at its root, common to every register path,
 until the macros' clock leads the median flop that feeds them by 40 ps. The
-offset is set and measured at the fast corner with OCV, where it is smallest
-(late macro clock against early flop clock).
+offset is set and measured at the macro pins, behind the gates, at the fast
+corner with OCV, where it is smallest (late macro clock against early flop
+clock).
+
+Register-file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register file's read clock and write clock pass through a clock gate of
+their own, so that a pin sees an edge only in a cycle in which its port may be
+used. The gates are instantiated in the macro wrapper (``rca_sram_128x64``,
+through ``rca_clock_gate``). Each gate enable is formed from flops and is a
+superset of the macro's own enable, which keeps the exact choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro and port
+     - gate enable
+     - macro enable adds
+   * - bank k, read
+     - ``read_valid`` and bank k selected by ``read_local``
+     - ``advance``, no read collision
+   * - bank k, write
+     - not ``initialized``, or ``reserve_valid`` and bank k selected by
+       ``reserve_local``
+     - ``advance``
+   * - wheel macro k, read
+     - ``due`` and bit 7 of ``drain_slot`` equal to k
+     - the drain's word test (``drain_read``)
+   * - wheel macro k, write
+     - ``insert_write`` with bit 7 of its index equal to k, or
+       ``pending_valid`` with bit 7 of its index equal to k
+     - no collision with the drain read (``insert_direct``,
+       ``pending_write``)
+
+Every read and write of release 1.1 keeps its edge, because each macro enable
+implies its gate enable (the wrapper asserts this in simulation). The power-on
+writes of cycles 0 to 127 find every bank's write gate open until
+``initialized``, the pending wheel write finds ``pending_valid``, and every
+drain read finds ``due``. Without an edge a macro holds its read data, as it
+does with ``ren_in`` low, so the data held between reads is unchanged.
+
+After initialization a lane's ``read_local`` selects one bank and its
+``reserve_local`` one, so at most two of the six banks' twelve clock pins see
+an edge in a cycle. A lane's two wheel macros see at most one read and two
+writes, three of their four pins.
+
+The enables leave out ``advance``, which the reservation loop forms late, the
+read collision, and the wheel's ``drain_read``, which comes from the wheel's
+own read data. A gate's clock pin is one gate delay ahead of the macro pin and
+its enable setup is about 50 ps, so these signals would lose 55 to 60 ps on the
+gate where the block has about 36 ps. ``make gate_enable_slack`` reports the
+worst setup slack at SS of the gate enables beside the macros' own ``ren_in``
+and ``wen_in``, in both modes.
+
+The gate cell is ``ICGx8DC``. Into the 25 fF macro pin and a few micrometres of
+wire its output slew is about 28 ps at TT and 45 ps at SS, against the 60 ps
+clock-pin limit at TT and the macro's 227 ps maximum transition at SS.
+``ICGx1``, the register gates' cell, would give about 175 ps at TT. The gate's
+clock to output, about 30 ps at SS and 15 ps at FF, lies in the macros' branch
+of the clock: its setup is counted in the enable's budget, and at FF its delay
+is part of what the register tree's root delay offsets.
+
+The tree stage takes the gates off the clock before the register tree is
+built, finding them as the gates that drive a register-file clock pin, and
+hangs their clock pins on the register files' own tree. ``make
+check_sram_gates`` checks on the final layout that every register-file clock
+pin hangs alone on a gate and that the gate hangs on a tree buffer.
+
+The gates' test pins are tied low in the RTL and the scan swap moves them onto
+``scan_en`` with every other gate, so in shift the register files see every
+clock edge, as in release 1.1. Their writes then follow ``wen_in`` from the
+shifting flops and the contents are lost. The macros are not on the chains
+and no scan pattern reads them. The core reset that follows test rewrites
+every flow-state word in cycles 0 to 127.
 
 Timing budget
 -------------
@@ -594,6 +668,13 @@ The grid uses M1 and M2 rails, straps on M5 to M7, and a mesh on M8 and M9
 whose straps are the block's supply pins. Each macro's M4 stripes are joined
 by M5 straps across it. Static drop must stay under 3% on each rail with each
 macro at 1.2 mW, at the power of the sustained workload.
+
+The block's power under the sustained workload must stay at or under 160 mW at
+TT. In release 1.1 the register files' clock pins took about 192 mW: the
+Liberty charges 1.345 pJ on every edge of ``rclk`` and ``wclk`` whatever the
+macro does, and every pin saw every edge. With the clock gates, a lane's
+sixteen register-file clock pins see at most five edges a cycle, which bounds
+their energy near 60 mW.
 
 Stepping B
 ----------
@@ -743,3 +824,11 @@ through gates where synthesis had folded the bypass). A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and names
 it in its commit. Stepping B is an engineering change on the frozen design:
 its RTL change is a patch applied to a copy, and ``rtl/`` stays as frozen.
+
+Release 1.2 changes the RTL once after b5b8871, for power. Sign-off's power
+report of release 1.1 put 235.6 of 279.4 mW in the register files, most of it
+the clock-pin energy of edges in which a macro neither reads nor writes. The
+macro wrapper gains a clock gate on each clock pin (``rca_clock_gate``), and
+the lane and wheel form the gate enables (Register-file clock gates). The
+function, the pipeline and the grant trace are unchanged, and stepping B's
+patch applies to the new sources as before.

@@ -3,6 +3,7 @@
   "files": [
     "build/eco/src/rtl/rca_pkg.sv",
     "build/eco/src/rtl/ragusa_rca.sv",
+    "build/eco/src/rtl/rca_clock_gate.sv",
     "build/eco/src/rtl/rca_ahb_slave.sv",
     "build/eco/src/rtl/rca_bridge_core.sv",
     "build/eco/src/rtl/rca_grant_fifo.sv",

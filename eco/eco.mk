@@ -14,7 +14,7 @@ eco_sources: $(ECO_SRC)/.patched
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model macros $(ECO_SRC)/
+	cp -r rtl tb model macros sim $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	for folder in tools flow scripts constraints eco; do ln -s $(PROJECT_ROOT)/$$folder $(ECO_SRC)/$$folder; done
 	cp Makefile $(ECO_SRC)/Makefile
@@ -32,7 +32,7 @@ eco_bench: $(ECO_SRC)/.patched
 	  echo "stepping B bench: $$passing of $$runs runs pass"; \
 	  [ $$runs -eq $(words $(ECO_TESTS)) ] && [ $$passing -eq $$runs ]
 
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(SYNTH_FILES))
 $(ECO_BUILD)/synth/ragusa_rca.v: $(ECO_SRC)/.patched constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT)
 	mkdir -p $(dir $@)
 	$(SYNTH_CMD) $@ $(PROJECT_ROOT)/constraints/func.sdc $(ECO_RTL_FILES) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)

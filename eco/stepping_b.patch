@@ -49,7 +49,7 @@ diff -ruN a/rtl/rca_lane.sv b/rtl/rca_lane.sv
  
    // GRANTS
    output logic                  grant_valid,      // lane grant register
-@@ -423,6 +424,14 @@
+@@ -431,6 +432,14 @@
    assign down_interval = !down_above_floor ? update_floor_clamp : (down_above_ceiling ? update_ceiling : lowered_interval);
    assign next_interval = raise ? up_interval : down_interval;
  
@@ -64,7 +64,7 @@ diff -ruN a/rtl/rca_lane.sv b/rtl/rca_lane.sv
    // TIME STAGE
    logic [1:0]  time_op;
    logic [2:0]  time_class;
-@@ -453,10 +462,10 @@
+@@ -461,10 +470,10 @@
        time_op <= update_op;
        time_local <= update_local;
        time_class <= update_class;

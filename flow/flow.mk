@@ -7,7 +7,9 @@ NETLIST ?= $(SYNTH_DIR)/ragusa_rca.v
 RESULTS = $(FLOW_BUILD)/results/asap7/ragusa_rca/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
 
-RTL_FILES = rtl/rca_pkg.sv $(filter-out rtl/rca_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.v
+# Synthesis reads the kit cells from Liberty, and the benches from models.
+RTL_FILES = rtl/rca_pkg.sv $(filter-out rtl/rca_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.v sim/kit_cells.sv
+SYNTH_FILES = $(filter-out sim/%,$(RTL_FILES))
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -17,9 +19,9 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 .PHONY: synth
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/ragusa_rca.v: $(RTL_FILES) constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/ragusa_rca.v: $(SYNTH_FILES) constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_CMD) $@ $(PROJECT_ROOT)/constraints/func.sdc $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_CMD) $@ $(PROJECT_ROOT)/constraints/func.sdc $(addprefix $(PROJECT_ROOT)/,$(SYNTH_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	tail -8 $(SYNTH_DIR)/synth.log
 
 # LAYOUT STAGES
@@ -144,3 +146,4 @@ $(FLOW_BUILD)/loops/routed.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $
 	  SPEF=$(RESULTS)/6_final.spef \
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	grep -E '^([a-z_]+ +[0-9]+ registers|  on it)' $@.tmp > $@
+

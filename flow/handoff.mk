@@ -18,16 +18,16 @@ EQ_LIB_LIST = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQ_LIBS),'$(lib
 .PHONY: equivalence equivalence_synth equivalence_final
 equivalence: equivalence_synth equivalence_final
 
-$(EQ_DIR)/hints/hints.lec: $(RTL_FILES) constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT) tools/synth_hints.tcl
+$(EQ_DIR)/hints/hints.lec: $(SYNTH_FILES) constraints/func.sdc constraints/common.sdc $(SYNTH_SCRIPT) tools/synth_hints.tcl
 	rm -rf $(EQ_DIR)/hints $(EQ_DIR)/stages
 	mkdir -p $(EQ_DIR)
-	$(EQ_SYNTH_CMD) $(EQ_DIR) $(EQ_DIR)/synth.v $(PROJECT_ROOT)/constraints/func.sdc $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)) \
+	$(EQ_SYNTH_CMD) $(EQ_DIR) $(EQ_DIR)/synth.v $(PROJECT_ROOT)/constraints/func.sdc $(addprefix $(PROJECT_ROOT)/,$(SYNTH_FILES)) \
 	  > $(EQ_DIR)/synthesis.log 2>&1 || (tail -20 $(EQ_DIR)/synthesis.log; exit 1)
 
-$(EQ_DIR)/ref/ref.v: $(RTL_FILES)
+$(EQ_DIR)/ref/ref.v: $(SYNTH_FILES)
 	mkdir -p $(dir $@)
 	$(call eq_ref,$(EQ_DIR)/ref/findings.txt,$@) \
-	  $(addprefix $(PROJECT_ROOT)/,$(filter-out macros/%,$(RTL_FILES))) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
+	  $(addprefix $(PROJECT_ROOT)/,$(filter-out macros/%,$(SYNTH_FILES))) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
 
 # The hints describe the netlist of this RTL. A layout from older RTL still
 # runs, and the proof is expected to fail. EQ_RENAME gives cells of the

@@ -136,19 +136,27 @@ module rca_lane
   logic [63:0]        reserve_word;
 
   for (genvar k = 0; k < B; k++) begin : g_bank
+    logic       read_clock_enable;
     logic       read_enable;
+    logic       write_clock_enable;
     logic       write_enable;
     logic [6:0] write_address;
 
+    // The clock enables leave out advance and the collision, which arrive
+    // late from the reservation loop, and keep to what flops give early.
+    assign read_clock_enable = read_valid & (read_local / 128 == LB'(k));
     assign read_enable = read_valid & advance & ~read_collision & (read_local / 128 == LB'(k));
+    assign write_clock_enable = ~initialized | (reserve_valid & (reserve_local / 128 == LB'(k)));
     assign write_enable = initialized ? (writeback_enable & (reserve_local / 128 == LB'(k))) : 1'b1;
     assign write_address = initialized ? 7'(reserve_local % 128) : now[6:0];
 
     rca_sram_128x64 u_bank (
       .clk           (clk),
+      .read_clock_enable  (read_clock_enable),
       .read_enable   (read_enable),
       .read_address  (7'(read_local % 128)),
       .read_data     (bank_data[k]),
+      .write_clock_enable (write_clock_enable),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (initialized ? reserve_word : 64'd0),

@@ -345,13 +345,24 @@ module rca_lane_wheel
     end
   end
 
-  // Slot bit 7 selects the macro
+  // Slot bit 7 selects the macro. The clock enables come from flops ahead of
+  // drain_read, which the macros' own read data forms, and of the collision
+  // terms that depend on it.
   for (genvar k = 0; k < 2; k++) begin : g_wheel
+    logic read_clock_enable;
+    logic write_clock_enable;
+
+    assign read_clock_enable = due & (drain_slot[7] == 1'(k));
+    assign write_clock_enable = (insert_write & (insert_index[7] == 1'(k)))
+                              | (pending_valid & (pending_index[7] == 1'(k)));
+
     rca_sram_128x64 u_wheel (
       .clk           (clk),
+      .read_clock_enable  (read_clock_enable),
       .read_enable   (drain_read && drain_slot[7] == 1'(k)),
       .read_address  (drain_slot[6:0]),
       .read_data     (wheel_data[k]),
+      .write_clock_enable (write_clock_enable),
       .write_enable  (write_enable[k]),
       .write_address (write_address[k]),
       .write_data    (write_data[k]),

@@ -5,7 +5,8 @@ PERIOD_NS ?= 0.8928
 DIAGNOSIS_LANES ?= 0f
 LANES5_FLAGS ?=
 
-RTL_FILES = rtl/rca_pkg.sv $(filter-out rtl/rca_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.v
+# The kit cells that the RTL instantiates get functional models of their own.
+RTL_FILES = rtl/rca_pkg.sv $(filter-out rtl/rca_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.v sim/kit_cells.sv
 BENCH_FILES = model/rca_model.sv tb/tb_ragusa_rca.sv
 TOP = tb_ragusa_rca
 TESTS = workload hot one_lane backpressure wheel handles registers core_reset fabric_reset reset_sweep
