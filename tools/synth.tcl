@@ -21,10 +21,12 @@ read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef -library $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # CELL CHOICE
-# Scan flops go in after the floorplan. DFFHQx4 has no scan twin, and ICGx1 is
-# the only clock gate, so every gate can take scan_en on its test pin.
+# Scan flops go in after the floorplan. DFFHQx4 has no scan twin. Register
+# gates are ICGx1; the register files' gates, which the RTL instantiates, are
+# ICGx8DC, whose drive meets the clock slew limit at the macro pin. Every gate
+# takes scan_en on its test pin.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFHQNx3*}
-unset_dont_use {ICGx1_ASAP7_75t_L}
+unset_dont_use {ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS AND CLOCK GATES
