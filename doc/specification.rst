@@ -659,7 +659,7 @@ four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
   placement has set the registers' places, each spare moves to the nearest
   free sites beside the registers it serves, with its tie cells next to it,
   and is fixed there. The later repair, tree and routing stages work
-  around it (``flow/spares_place.tcl``).
+  around it (``flow/fixed_place.tcl``).
 
 Power
 -----

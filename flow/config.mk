@@ -54,10 +54,11 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # Scan flops replace the plain ones, and stepping B's spare cells join the
 # netlist, after the floorplan's dead-logic removal. Detailed placement is
 # followed by the spares' move beside their registers (specification, Spare
-# cells).
+# cells) and the register files' clock gates' move beside their macro pins
+# (specification, Register-file clock gates).
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/fixed_place.tcl
 export SPARE_MAX_DISTANCE = 5.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CORE_CHAINS = 15

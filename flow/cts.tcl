@@ -1,7 +1,8 @@
 # SRAM CLOCK TREE
-# The register files get a tree of their own, rooted on the clock port's net
-# beside the register tree's first buffer, and built by the tree builder
-# after the register tree. Both trees reach far into the die (the clock pin
+# The register files' clock gates get a tree of their own, rooted on the
+# clock port's net beside the register tree's first buffer, and built by the
+# tree builder after the register tree. The offset below is measured at the
+# macro pins, behind the gates. Both trees reach far into the die (the clock pin
 # is on the west edge), so the macros' tree alone ends near the flops'
 # arrival. Delay buffers then go between the port and the register tree's
 # first buffer, one at a time, until the macros' clock arrives
@@ -72,9 +73,8 @@ $sram_net setSigType CLOCK
 $sram_root setLocation [expr {[$core xMin] + [ord::microns_to_dbu $::env(SRAM_CLOCK_BUFFER_GAP)]}] \
   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 $sram_root setPlacementStatus PLACED
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin
-  [[$block findInst $inst_name] findITerm $pin] connect $sram_net
+foreach gate_name $::sram_clock_gates {
+  [[$block findInst $gate_name] findITerm CLK] connect $sram_net
 }
 clock_tree_synthesis -clk_nets sram_clk_core {*}$::env(SRAM_CTS_ARGS)
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@
 # dead-logic removal, each input tied low through a tie cell of its own and
 # each output unloaded, so that the floorplan counts them. The spare flop
 # sits on the core clock's port net, which gives it an ungated leaf, and the
-# stitch puts it on a chain. flow/spares_place.tcl moves every spare beside
+# stitch puts it on a chain. flow/fixed_place.tcl moves every spare beside
 # the registers it serves after detailed placement.
 set block [ord::get_db_block]
 set db [ord::get_db]

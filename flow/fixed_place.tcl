@@ -24,6 +24,25 @@ foreach inst [$block getInsts] {
 }
 set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
 
+# The register files' clock gates, each with the macro clock pin it drives
+set gates {}
+set gate_names [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(LANE_MACRO_MASTER)} continue
+  foreach pin $::env(SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+        lappend gates [list [$other getInst] $iterm]
+        dict set gate_names [[$other getInst] getName] 1
+      }
+    }
+  }
+}
+if {[llength $gates] != [dict size $gate_names]} {
+  utl::error FLW 992 "[dict size $gate_names] clock gates drive [llength $gates] register-file clock pins"
+}
+
 proc spare_ties {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -47,7 +66,7 @@ foreach row [$block getRows] {
 set row_height [lindex $rows 0 5]
 set taken [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]] || [dict exists $gate_names [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
   set box [$inst getBBox]
   for {set y [expr {[$box yMin] - ([$box yMin] % $row_height)}]} {$y < [$box yMax]} {incr y $row_height} {
@@ -157,6 +176,25 @@ if {$placed_ties != [llength $ties]} {
   utl::error FLW 991 "[llength $ties] tie cells carry spare names, but the spares' inputs reach $placed_ties"
 }
 utl::info FLW 989 "[llength $spares] spares and $placed_ties tie cells fixed beside their targets, interval selects at most [format %.2f [ord::dbu_to_microns $worst]] um from their registers."
+
+# REGISTER-FILE CLOCK GATE PLACES
+# Placement pulls each gate towards the logic of its enable, up to 80 um from
+# the macro, and the wire to the 25 fF clock pin then breaks the clock slew
+# limit and skews the macro's clock. Each gate moves to the free sites nearest
+# its macro clock pin and is fixed there; repair then works on its enable
+# with the gate in its final place.
+set worst 0
+foreach entry $gates {
+  lassign $entry inst iterm
+  set master [$inst getMaster]
+  set pin_box [$iterm getBBox]
+  set target_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set target_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [take_sites $inst [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]] x y
+  set distance [expr {abs($x + [$master getWidth] / 2 - $target_x) + abs($y + [$master getHeight] / 2 - $target_y)}]
+  set worst [expr {max($worst, $distance)}]
+}
+utl::info FLW 993 "[llength $gates] register-file clock gates fixed beside their macro pins, at most [format %.2f [ord::dbu_to_microns $worst]] um away."
 
 # The placer's own check stops the flow on an overlap or an off-site cell.
 check_placement -verbose
