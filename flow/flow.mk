@@ -147,3 +147,27 @@ $(FLOW_BUILD)/loops/routed.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/loop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	grep -E '^([a-z_]+ +[0-9]+ registers|  on it)' $@.tmp > $@
 
+# GATE ENABLES
+# Worst setup slack at SS of the register files' gate enables beside the
+# macros' own enables, in each mode, on the routed layout.
+GATE_REPORTS = $(FLOW_BUILD)/gates/func.log $(FLOW_BUILD)/gates/shift.log
+
+.PHONY: gate_enable_slack
+gate_enable_slack: $(GATE_REPORTS)
+	cat $^
+
+$(FLOW_BUILD)/gates/%.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(PROJECT_ROOT)/scripts/gate_enable_slack.tcl
+	mkdir -p $(dir $@)
+	MODE=$* SDC=$(PROJECT_ROOT)/constraints/$*.sdc LIBS='$(call corner_libs,slow)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
+	  SPEF=$(RESULTS)/6_final.spef \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/gate_enable_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
+	grep -E '^(func|shift) ' $@.tmp > $@
+
+# REGISTER-FILE CLOCK GATES
+# Every register-file clock pin of the final layout hangs alone on its own
+# clock gate, which hangs on the tree.
+.PHONY: check_sram_gates
+check_sram_gates: $(RESULTS)/6_final.def
+	DEF=$< LEFS='$(PLATFORM_LEFS)' MACRO_MASTER=fakeregfile_128x64 \
+	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_sram_gates.tcl > $(FLOW_BUILD)/sram_gates.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS|register-file)' $(FLOW_BUILD)/sram_gates.log | head -20; exit $$status

@@ -180,7 +180,7 @@ check_spare_bit:
 	python3 scripts/check_spare_bit.py $(NETLIST)
 
 check_routed:
-	python3 scripts/check_routed.py $(FLOW_LOGS) $(RESULTS)/6_final.def signoff/pending $(PLATFORM_LEFS)
+	python3 scripts/check_routed.py $(FLOW_LOGS) $(RESULTS)/6_final.def tb/pending $(PLATFORM_LEFS)
 
 check_slvt:
 	python3 scripts/check_slvt.py $(FINAL_NETLIST) $(SLVT_SHARE_MAX)
@@ -242,7 +242,7 @@ SIGNOFF_FLAGS ?=
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency bridge_hold=check_bridge_hold \
-  loops=loop_slack
+  loops=loop_slack sram_gates=check_sram_gates gate_enables=gate_enable_slack
 
 .PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record release
 signoff-own:

@@ -53,6 +53,7 @@ step flow make finish def_3_place
 step early signoff run signoff/ragusa_rca.toml --early build/flow/results/asap7/ragusa_rca/base/3_place.def --out build/signoff_early
 step floorplan make check_3_place
 step routed make check_routed
+step sram_gates make check_sram_gates
 step equivalence make equivalence
 
 echo "failed steps:${failures:- none}"
