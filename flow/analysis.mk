@@ -25,3 +25,22 @@ hold_buffers:
 	  $(LAYOUT_BATCH) -threads 1 $(PROJECT_ROOT)/scripts/hold_buffers.tcl > $(HOLD_DIR)/$(HOLD_NAME).log 2>&1 || \
 	  (grep -E 'FAIL|Error' $(HOLD_DIR)/$(HOLD_NAME).log; exit 1)
 	sed -n '/buffers named/,$$p' $(HOLD_DIR)/$(HOLD_NAME).log
+
+# POWER BREAKDOWN
+# Sign-off's power of a layout by group and by unit, and the register files'
+# clock edges and accesses a cycle, from a sign-off run's instance table,
+# layout and activity.
+POWER_RUN ?= $(PROJECT_ROOT)/build/signoff_full
+
+.PHONY: power_breakdown
+power_breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.def \
+	  $(POWER_RUN)/activity/activity.tcl
+
+# UNIT SPREAD
+# Cells, boxes and wire length of each unit of a placed or routed layout.
+SPREAD_DEF ?= $(RESULTS)/3_place.def
+
+.PHONY: unit_spread
+unit_spread:
+	python3 scripts/unit_spread.py $(SPREAD_DEF) $(PLATFORM_LEFS)
