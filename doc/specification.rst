@@ -614,7 +614,8 @@ that placement starts from, at their own area (scan flops, clock gates and tie
 cells included, taps and fill left out), and the macros over the core. The
 four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
 8,989 of macros), so the core is 265.68 x 132.84 um (492 rows) and the die
-267.84 x 135.0 um. Run 10 derives the regions from that netlist:
+267.84 x 135.0 um. Run 10 derives the regions from that netlist, and run 16
+narrows the west column:
 
 .. list-table::
    :header-rows: 1
@@ -623,17 +624,17 @@ four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
      - size
      - reason
    * - west column
-     - 16.0 um wide
-     - AHB front end, bridge, reset synchronizers and scan ports, about
-       1,150 um2 of cells at 54% of its rows
+     - 4.32 um wide
+     - the buffers of the west pins; the AHB front end, bridge and reset
+       synchronizers (about 140 um2 of cells) are placed by their loads
    * - north band
      - 21.6 um (80 rows)
      - port, broadcast and queue registers, about 2,970 um2 of cells, at 55%
        of its rows, close to the lanes' density
    * - lane strip
-     - 62.42 um wide, 111.24 um tall
-     - three macro columns of 8.36 um and two channels of about 18 um, about
-       2,330 um2 of cells a lane at 50% of the rows outside the macros
+     - 65.34 um wide, 111.24 um tall
+     - three macro columns of 8.36 um and two channels of about 20 um, about
+       2,330 um2 of cells a lane at 46% of the rows outside the macros
    * - macro stack
      - three macros of 33.6 um on a 38.61 um pitch, with 4.86 um channels
      - the stack of 110.97 um fills the strip under the north band, and the
@@ -646,11 +647,23 @@ four-lane netlist after the scan swap has 21,891 um2 (12,902 of cells and
 - Each lane is a vertical strip under the north band. Its macros stand in
   columns turned so that their pin edges face the lane's logic, and the
   columns of neighbouring lanes stand back to back.
-- The north band holds the port registers, broadcast registers, lane queues
-  and grant FIFOs above their lanes, the occupancy stage, the register block
-  near the occupancy pins and the merge under the grant pins, in pin order.
-- A west column holds the AHB front end, the bridge, the reset synchronizers
-  and the scan ports.
+- The north band holds the port and broadcast registers and the lane queues
+  between the feedback and the occupancy pins, the occupancy stage under its
+  pins, and the merge and the grant port under the first grant pins. Any
+  feedback or grant slot carries any lane, so no lane order follows the
+  pins. In run 16 the grant FIFOs of lanes 0 and 1 stand in their lanes'
+  strips, those of lanes 2 and 3 in the band beside the merge, and the
+  register block mostly in strip 2 below the occupancy pins.
+- The west column holds the west pins' buffers. The AHB front end, the
+  bridge and the reset synchronizers are small and are placed by their loads.
+- No fence holds a lane in its strip. A lane's flag array (768 flops) and
+  wheel mask (1,024 flops) reach the rest of the lane through few nets, so
+  placement puts them in whatever rows are free. With a west column of 16 um
+  (run 14) it filled the column's free rows with lane 0's wheel mask and the
+  band over strip 0 with lane 1's flags, and only 55% of lane 0's cells and
+  33% of lane 1's stood in their own strips. With 4.32 um (run 16) those
+  shares are 86% and 73%, the routed wire is 1.9% shorter and setup slack
+  at the flow's final report 20 ps better.
 - Signals route on M1 to M7.
 - Stepping B's spare cells join the netlist right after the floorplan's
   dead-logic removal, which would take out any unloaded cell that synthesis

@@ -22,10 +22,13 @@ export CORNER = WC
 # Outline at 62% starting utilization, 2:1, of the cells that placement starts
 # from at their own area (scan flops, clock gates and tie cells included) and
 # the macros: 21,891 um2 in a 265.68 x 132.84 um core. Lane strips share the
-# core east of the west column, under the north band.
+# core east of the west column, under the north band. The west column holds
+# only the west pins' buffers: a wider one left free rows that placement
+# filled with lane 0's wheel mask and lane 1's flags, away from their strips
+# (specification, Floorplan).
 export DIE_AREA ?= 0 0 267.84 135.0
 export CORE_AREA ?= 1.08 1.08 266.76 133.92
-export WEST_COLUMN_WIDTH ?= 16.0
+export WEST_COLUMN_WIDTH ?= 4.32
 export NORTH_BAND_HEIGHT ?= 21.6
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export WEST_PIN_LAYER = M4
