@@ -111,6 +111,7 @@ foreach clock {clk_core clk_fabric} {
     continue
   }
   set register_latency {}
+  set macro_latency {}
   set untimed {}
   set counts [dict create]
   set worst_slew 0.0
@@ -126,6 +127,13 @@ foreach clock {clk_core clk_fabric} {
     }
     if {$value > $limit} {
       fail [format "%s slew %.1f ps at %s (%s), limit %.0f" $clock $value $name $kind $limit]
+    }
+    if {$kind eq "macro"} {
+      set early [arrival $pin min]
+      set late [arrival $pin max]
+      if {$early ne "" && $late ne ""} {
+        lappend macro_latency [expr {($early + $late) / 2.0}]
+      }
     }
     if {$kind eq "register"} {
       set early [arrival $pin min]
@@ -152,6 +160,12 @@ foreach clock {clk_core clk_fabric} {
   puts [format "%-6s %-5s %-10s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps, worst slew %.1f ps at %s" \
     $mode $corner $clock $low $high $mean [expr {$high - $low}] $worst_slew $worst_pin]
   puts [format "%-6s %-5s %-10s pins: %s" $mode $corner $clock $counts]
+  # The register files' clock pins, behind their gates
+  if {[llength $macro_latency]} {
+    puts [format "%-6s %-5s %-10s macro insertion %.1f to %.1f ps, mean %.1f" $mode $corner $clock \
+      [tcl::mathfunc::min {*}$macro_latency] [tcl::mathfunc::max {*}$macro_latency] \
+      [expr {[tcl::mathop::+ {*}$macro_latency] / [llength $macro_latency]}]]
+  }
 }
 
 # SRAM CLOCK OFFSET
