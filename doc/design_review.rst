@@ -406,3 +406,120 @@ the sign-off command's help. No flow was run for the review itself.
        hangs on an ungated ``clk_core`` leaf.
      - runs 13 and 14: ``make eco_scan_shift`` (16 chains of stepping A's
        lengths) and the stepping B bench on the final netlist in sign-off
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 gates the register files' clocks and takes the other findings of
+sign-off's power report of release 1.1 at their causes (W1 to W3). The plan
+for the clock gates was reviewed by reading it against the specification,
+the tree stage's scripts and the kit's Liberty, and by working the enable
+paths and the gate's drive through by hand (G1 to G3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - W1
+     - The SLVT share went from 3.69% of 96,304 cells (run 12) to 7.46% of
+       96,682 (runs 13 and 14), with the spares and their tie cells the
+       only change to the layout's inputs, and no record says why.
+     - medium
+     - The spares are not the cause. Repair in placement, the tree stage and
+       global routing trades slack against area, and SLVT and LVT cells have
+       the same area, so it leaves SLVT cells on paths that later meet with
+       room; the share is a residue of the placement draw (3.7% to 8.4% over
+       six draws of release 1.1's flow with and without spares, 12.9% in
+       run 16c). A bound on the leakage of repair's swaps takes run 16c to
+       3.5% and its standard-cell leakage from 146 to 86 uW (Liberty
+       average), but costs 33 ps of setup at the flow's final report.
+       Power recovery after global routing costs 17 to 45 ps for 10.4% to
+       8.0%. Neither is taken: 60 uW is 0.05% of the block's power, and the
+       setup slack holds stepping B's interval loop reserve. The share is
+       reported with every layout.
+     - run 16: six placement draws of release 1.1 and three levers on run
+       16c, with SLVT share, leakage and slack; ``make check_slvt`` (at most
+       35%) in ``make signoff``
+   * - W2
+     - Run 14's sign-off power gives 235.6 of 279.4 mW to the register
+       files; every ``rclk`` and ``wclk`` toggles in every cycle, while a
+       lane's six banks read and write at most once a cycle each.
+     - high
+     - Each register-file clock pin gets a clock gate of its own, whose
+       enable is a superset of the macro's enable formed from flops
+       (specification, Register-file clock gates).
+     - run 16: 10.8 clock-pin edges a cycle over all macros against 64.0,
+       register files at 75.3 mW against 235.6 (both with 1.2 mW a macro),
+       block at 118.8 against 279.4 mW (run 16c); the wrapper's assertions in every bench run
+   * - W3
+     - The placement picture of run 13 shows lane 1's cells above lane 0's
+       macro columns, lane 2's above lane 3's strip, and lane 0's across the
+       west column, where the specification puts each lane in its own strip.
+     - medium
+     - Measured by ``make unit_spread``: every lane's macros are in its own
+       strip, but only 55% of lane 0's cells and 33% of lane 1's were. Their
+       flag arrays and wheel masks reach the lane through few nets and fill
+       free rows: the 16 um west column, which the 140 um2 front end did not
+       need, and the band over strip 0. The west column is narrowed to 4.32
+       um, and the specification's Floorplan section says why no fence is
+       needed and where the north band's units stand, since any slot carries
+       any lane.
+     - run 16c against 16b on the same netlist: lanes 0 and 1 at 86% and
+       73% in their strips, routed wire 781,548 against 796,681 um, setup
+       at the flow's final report +69.3 against +49.1 ps
+   * - G1
+     - A gate driven by the macro's own ``ren_in`` or ``wen_in`` puts the
+       block's latest signals on an earlier endpoint: a bank's enable
+       carries ``advance`` from the reservation loop and a wheel macro's
+       comes from ``drain_read``, formed from the wheel's own read data. The
+       gate's clock is one gate delay ahead of the macro pin and its enable
+       setup about 50 ps, so these paths lose 55 to 60 ps where the block
+       keeps +35.9 ps.
+     - high
+     - Each gate enable is formed from flops alone: the read stage's valid
+       and bank select, the reserve stage's valid and bank select (or not
+       yet initialized), the drain's ``due`` and slot bit, and the insert
+       and pending writes with their index bit. ``ren_in`` and ``wen_in``
+       keep the exact choice. The wrapper asserts that each macro enable
+       finds its gate open.
+     - run 16c, ``make gate_enable_slack`` at SS in func: gate enables
+       +115.9 ps (bank read) to +288.3 ps (wheel read), against +87.1 to
+       +151.6 ps at the macros' own enables; 9.19 ns or more in shift; the
+       wrapper's assertions in the bench with assertions (``make
+       check_insert_latency``)
+   * - G2
+     - The tree stage takes every register-file ``rclk`` and ``wclk`` off
+       its net and later hangs all 64 pins on the register files' tree, so
+       with gates in the netlist the macros would again be clocked in every
+       cycle and the gates left hanging on the register tree. Equivalence
+       and gate simulation would not object, because ``ren_in`` and
+       ``wen_in`` still qualify every access.
+     - high
+     - The tree stage finds the gates that drive a register-file clock pin,
+       takes their clock pins off and hangs them on the register files'
+       tree; the offset is still measured at the macro pins. ``make
+       check_sram_gates`` checks the final layout.
+     - ``make check_sram_gates``: fails on run 14's layout (0 of 64 pins
+       behind a gate), passes on run 16b's (64 of 64); in ``make signoff``
+       and CI
+   * - G3
+     - Synthesis allows only ICGx1, which into a 25 fF macro clock pin and
+       its wire gives about 175 ps of slew at TT against sign-off's 60 ps
+       clock-pin limit, and about 270 ps at SS against the macro's 227 ps
+       maximum transition. Layout repair does not resize cells on clock
+       nets.
+     - high
+     - The register files' gates are ICGx8DC, about 28 ps at TT and 45 ps
+       at SS into the pin (Liberty); synthesis allows the cell. Each gate is
+       fixed at the free sites nearest its macro pin after detailed
+       placement, since in run 16a placement put gates up to 81 um away,
+       which gave 91 ps at a macro pin at SS.
+     - run 16b: gates at most 14.3 um from their pins; run 16c: at most
+       22.8 um, and ``make check_clocks`` gives a worst clock slew of 34.7
+       ps at TT and 44.3 ps at SS over the whole tree (the latter at a
+       macro's ``wclk``); sign-off's electrical and clocks checks

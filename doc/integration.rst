@@ -29,8 +29,8 @@ the same in both folders.
    * - ``ragusa_rca.lef``
      - abstract: outline, pins, blockages
      - none
-     - A and B; the two files are equal on the layouts of runs 13 and
-       14, because stepping B keeps the outline and pins
+     - A and B; the two files are equal on the layouts of runs 13, 14 and
+       16, because stepping B keeps the outline and pins
    * - ``ragusa_rca.v``
      - final netlist, scan stitched
      - none
@@ -146,7 +146,9 @@ shift on ``clk_core`` and chain 15 on ``clk_fabric``. The chains invert,
 because the scan flop has only an inverted output. Shift needs
 ``scan_mode`` and ``scan_en`` high and both clocks at 100 MHz at most.
 ``scan_mode`` also makes the resets act straight from their pins. In
-functional mode both must be held low.
+functional mode both must be held low. The register files are not on the
+chains, and their clock gates are open in shift, so their contents are lost
+in test; the core reset after test rewrites every flow-state word.
 
 Power
 -----
@@ -154,8 +156,20 @@ Power
 The block is held to a static drop of 3% on each rail, with its supply fed
 at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is
 shared between the levels, because their drops add: the chip's grid must
-keep its own share below what the block leaves. Sign-off measured 1.56%
-(10.95 mV, on VSS) at 279.4 mW with ideal supplies on the M9 straps of each
-net (10.8 um pitch), so the chip may drop about 1.4% up to those straps
-(run 14, release 1.1; 279.5 mW in run 11). Both figures are estimates, because the macros' power comes from
-their typical Liberty.
+keep its own share below what the block leaves. Sign-off measured 0.83% (5.8 mV, on VDD) and 0.79% on VSS at 118.8 mW
+with ideal supplies on the M9 straps of each net (10.8 um pitch), so the
+chip may drop about 2.1% up to those straps (run 16, release 1.2; 1.56%
+at 279.4 mW in run 14, release 1.1).
+
+The power figure is sign-off's at the typical corner and the signed-off
+period, with the activity of a gate-level run of the bench's sustained
+workload (3,563 grants/us, every lane busy), glitches left out. The
+register files' power is their typical Liberty, which charges each clock
+edge that reaches a macro pin, plus the requirements' 1.2 mW a macro. In
+release 1.2 each register-file clock pin has a gate of its own, so a macro
+is clocked only in cycles in which it may read or write, and its power
+follows its accesses: a workload that reads and writes the flow state more
+often draws more. Release 1.2's layouts give 118.8 mW, 75.3 of it in the
+register files (run 16); release 1.1's gave 279.4 mW (run 14). All these
+figures are estimates, because the macros' power comes from their typical
+Liberty.

@@ -7,6 +7,64 @@ macros and an AHB-Lite configuration port at 400 MHz. Ports and registers are
 specified in :doc:`interface`, the design in :doc:`specification`, and the
 views and their use in the chip in :doc:`integration`.
 
+Release 1.2
+-----------
+
+Release 1.2 cuts the block's power under the sustained workload from 279.4
+to 118.8 mW by gating the register files' clocks, at the same speed, function
+and outline. Its layouts are built and their sign-off figures recorded (run
+16), but its release run has not run yet, so it has no tag and release 1.1
+stays the signed-off release.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL (commit eadc782, the one change after the freeze at b5b8871): each
+  register file's ``rclk`` and ``wclk`` pass through a clock gate of their
+  own, ``ICGx8DC`` behind the wrapper ``rca_clock_gate``. Each gate enable
+  is formed from flops and opens in every cycle in which the macro's own
+  enable may be high, which the wrapper asserts. The grant trace, the
+  pipeline and the registers are unchanged, and all bench runs match the
+  reference model.
+- Clocks: the tree stage hangs the gates, not the macro pins, on the
+  register files' own tree, and each gate is fixed beside its macro pin
+  after detailed placement. The macros' clock still leads the median flop
+  that feeds them by about 40 ps at FF.
+- Floorplan: the west column is 4.32 um instead of 16 um, which keeps lanes
+  0 and 1 in their strips (86% and 73% of their cells, against 55% and
+  33%), shortens the routed wire by 1.9% and gives 20 ps more setup at the
+  flow's final report.
+- Checks: ``make check_sram_gates`` (every register-file clock pin on a gate
+  of its own, on the tree), ``make gate_enable_slack``, ``make
+  power_breakdown`` and ``make unit_spread``. Open items are listed in
+  ``tb/pending``.
+
+Power
+~~~~~
+
+Under the sustained workload the register files now see 10.8 clock-pin edges
+a cycle, one for each read or write, against 64.0. They take 75.3 mW,
+including the specification's 1.2 mW a macro, against 235.6 mW. Clock tree
+13.3 mW, flip-flops 21.9 mW and combinational logic 8.4 mW stay close to
+1.1's 13.6, 21.9 and 8.3 mW. The static drop fell with it, to 0.83% on VDD and 0.79% on VSS against 1.56%.
+
+Stepping B
+~~~~~~~~~~
+
+Stepping B is the same patch on the new sources and the same metal-only
+change: 108 of the 108 spares taken, no cell added, removed, moved or
+resized. Its interval loop keeps +63.1 ps, against stepping A's +129.8 ps.
+
+Open
+~~~~
+
+- The release run of 1.2.
+- The SLVT share is 12.86%, set by repair on the placement draw; the levers
+  that lower it cost more slack than the leakage they save (run 16).
+- The least SRAM clock offset over the macros is 30.9 ps at FF, against
+  40.1 ps in 1.1.
+- The items that 1.1 lists below and that the README still lists.
+
 Release 1.1
 -----------
 

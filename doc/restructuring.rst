@@ -5,8 +5,8 @@ The record covers two of the lane's one-cycle loops: the interval loop in the
 update stage (bypass select, shift, 21-bit add, clamp) and the reservation
 loop in the reserve stage (window select, first eligible slot of 32, mask bit
 set). The table lists each change to the plan, the RTL or the placement that
-was made for these loops, for the pipeline stages or for the lane count, in
-the order in which it was made.
+was made for these loops, for the pipeline stages or for the lane count,
+and from release 1.2 for power, in the order in which it was made.
 
 Slack is the worst setup slack at SS with the functional constraints. Placed
 figures use estimated wires and ideal clocks, routed figures the extracted
@@ -128,3 +128,23 @@ measured.
        gate-level change of 108 cells (run 11). The interval loop of
        stepping B was not measured, because the loop report runs on
        stepping A only
+   * - Register-file clock gates (commit eadc782): each macro clock pin
+       behind a gate of its own, enabled from flops ahead of the macro's
+       own enable, so that ``advance`` and ``drain_read`` stay off the
+       gates.
+     - Power: sign-off gave 235.6 of 279.4 mW to the register files,
+       clocked in every cycle (review W2, G1).
+     - runs/16
+     - 279.4 mW; interval loop +90.1 ps routed, reservation loop +34.2 ps
+       (run 14)
+     - 118.8 mW; gate enables +115.9 ps or more against +87.1 ps or more
+       at the macros' own enables; interval loop +129.8 ps, reservation
+       loop +81.0 ps routed (run 16c)
+   * - West column of 4.32 um instead of 16 um, lane strips of 65.34 um.
+     - Lane 0's wheel mask and lane 1's flag array filled the column's and
+       the north band's free rows, away from their strips (review W3).
+     - runs/16
+     - routed wire 796,681 um, setup +49.1 ps at the flow's final report,
+       stepping B's interval loop +0.9 ps (run 16b)
+     - routed wire 781,548 um, setup +69.3 ps, stepping B's interval loop
+       +63.1 ps (run 16c)
