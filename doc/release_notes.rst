@@ -53,12 +53,17 @@ Stepping B
 
 Stepping B is the same patch on the new sources and the same metal-only
 change: 108 of the 108 spares taken, no cell added, removed, moved or
-resized. Its interval loop keeps +63.1 ps, against stepping A's +129.8 ps.
+resized, 684 nets rerouted. Its interval loop keeps +63.1 ps, against
+stepping A's +129.8 ps. Its sign-off run fails on slew at six pins (Open).
 
 Open
 ~~~~
 
 - The release run of 1.2.
+- Stepping B's electrical check: six pins of lane 1 see 332.8 ps of slew at
+  SS against 320 ps, on the ``state_raised`` net that stepping A drives with
+  a minimum cell and stepping B loads with three spare inputs (run 16).
+  Stepping A must size that driver for stepping B.
 - The SLVT share is 12.86%, set by repair on the placement draw; the levers
   that lower it cost more slack than the leakage they save (run 16).
 - The least SRAM clock offset over the macros is 30.9 ps at FF, against

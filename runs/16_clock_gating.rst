@@ -300,13 +300,29 @@ FAIL for that reason, and no whole run of stepping A has passed on 16c.
      - 96.7% and 95.0%; 99.4% and 98.5%
      - the same, with the same two survivors
 
-Stepping B's run with ``--record`` on 16c is running at the time of this record.
+Stepping B's run with ``--record`` on 16c and its metal-only change
+(``runs/16/signoff_b.txt``) passed 28 checks and wrote its figures to
+``runs/signoff.csv``: frozen 6 of 6 with ports, pins, pin order, outline,
+clock tree and base layers kept, goals 5 of 5 (118.8 mW, 7,635 raises
+ignored, 0 cells added), 0 cells resized, 684 nets rerouted, setup +77.0
+ps, hold +8.8 ps. Its electrical check failed: six pins of lane 1 see 332.8
+ps of slew at SS against the 320 ps limit, the C pins of
+``spare_lane1_hold_select`` and ``spare_lane1_hold_select_n`` the worst.
+The change hangs both hold selects and the raised-bit spare on the lane's
+``state_raised`` net, which in stepping A drives two pins of one cell from
+an OAI22xp33 that repair sized for those alone; the three new pins lie 8 to
+15 um away on either side. The same net is driven by an OAI22x1 in lanes 0
+and 2 (192 ps) and an AO32x1 in lane 3 (125 ps). Stepping B can't resize,
+so the fix belongs to stepping A, which has to drive that net for stepping
+B's loads; it stays open in ``tb/pending``. Release 1.1's layout happened to
+have a larger driver there.
 
 Not run
 -------
 
 - ``make release`` of release 1.2 in a fresh clone: the release bars, and
-  one whole run of each stepping that passes, are still to come.
+  one whole run of each stepping that passes, are still to come, after
+  stepping A drives the ``state_raised`` nets for stepping B.
 - A whole ``make signoff`` from an empty build folder: the layouts above
   were built stage by stage in the working checkout, and the own checks
   ran beside stepping A's sign-off.

@@ -39,3 +39,5 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16c,e9de36c,4,route,69.3,0,8.6,7 tracks,0,22948,"west column 4.32 um: routed wire 781,548 um against 796,681; lanes 0 and 1 at 86% and 73% in their strips; stepping B's interval loop +63.1 ps"
 16d,e9de36c,4,route,35.9,0,8.1,2 tracks,0,23000,"16c with repair refusing swaps to over 3x the leakage: SLVT 3.54% against 12.86%, standard-cell leakage 86 against 146 uW; not taken"
 16d,e9de36c,4,route,52.3,0,7.7,7 tracks,0,,"16c with power recovery after global route at a 40 ps margin: SLVT 10.38%; at a 10 ps margin 7.96% and +24.6 ps; not taken"
+16e,11fe62e,4,signoff,85.2,0,8.8,7 tracks,0,,"stepping A signoff run --record on 16c in the working checkout: 27 checks pass, 118.8 mW, drop 0.83%; rtl's reader ran out of memory beside other runs (SIGNOFF FAIL), and rtl alone then passed 6 of 6; 15 own checks and 8 stepping B steps pass"
+16f,11fe62e,4,signoff,77.0,0,8.8,,0,,"stepping B signoff run --record on 16c: 28 checks pass (frozen 6 of 6, goals 5 of 5, 0 cells added, 684 nets rerouted); electrical fails, 6 pins of lane 1 at 332.8 ps slew at SS against 320 (SIGNOFF FAIL)"

@@ -17,16 +17,16 @@ ragusa_rca,wire_length_um,781548
 ragusa_rca-b,bench_cycles,25051
 ragusa_rca-b,bench_grants_per_us,3563
 ragusa_rca-b,bench_ignored_raises,7635
-ragusa_rca-b,cell_area_um2,13630.3
+ragusa_rca-b,cell_area_um2,13754.1
 ragusa_rca-b,core_area_um2,35292.9
 ragusa_rca-b,die_area_um2,36158.4
 ragusa_rca-b,excepted_endpoints,3834
 ragusa_rca-b,exceptions,10
-ragusa_rca-b,hold_slack_ns,0.008503
+ragusa_rca-b,hold_slack_ns,0.008771
 ragusa_rca-b,max_delays_ns,10.8928
 ragusa_rca-b,period_ns,0.8928
-ragusa_rca-b,power_mw,279.413
-ragusa_rca-b,setup_slack_ns,0.035916
-ragusa_rca-b,synth_cells,87554
-ragusa_rca-b,timed_endpoints,68928
-ragusa_rca-b,wire_length_um,802816
+ragusa_rca-b,power_mw,118.804
+ragusa_rca-b,setup_slack_ns,0.076957
+ragusa_rca-b,synth_cells,88805
+ragusa_rca-b,timed_endpoints,69056
+ragusa_rca-b,wire_length_um,783620
