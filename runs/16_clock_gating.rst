@@ -7,7 +7,7 @@ saw 1.000 rising edges a cycle on ``rclk`` and on ``wclk`` (64.0 clock-pin
 edges a cycle in all) for 10.8 reads and writes a cycle, and the Liberty
 charges 1.345 pJ on each transition of either pin. Run 16 gates each
 register-file clock pin (commit eadc782), mends the tree stage and the
-gates' places (commit 668a0ce), narrows the west column (commit e9de36c),
+gates' places (commit ebf6fff), narrows the west column (commit e9de36c),
 and measures the SLVT share's cause. All layouts start from the same
 synthesized netlist of the gated RTL (88,415 cells, 64 ICGx8DC among them)
 and run on 8 threads.

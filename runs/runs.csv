@@ -34,8 +34,8 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,6d19438,4,signoff,35.9,0,8.5,,0,,"same run: stepping B SIGNOFF PASS under the release bars (30 checks; frozen with base layers 6 of 6; goals 4 of 4; 0 cells added; 848 nets rerouted); 177 minutes in all"
 15a,c1a66b9,4,bench,,,,,,,"simulator and checker options moved into tools/: the same commands by make -n; bench, lint, four-state, insert latency, stepping B bench, scan shift and equivalence pass on run 14's layout"
 15b,97cb2f6,4,bench,,,,,,,"make check_bridge_hold: 1,033 requests and 1,029 acknowledges judged, 0 held bus changes; its test fails both faulty copies (29 and 233 changes)"
-16a,668a0ce,4,route,59.8,0,8.1,3 tracks,0,23038,"register-file clock gates, placed by the placer (the fixed places of 668a0ce left out): gates up to 81.5 um from their macro pins, 91.4 ps clock slew at a macro pin at SS; flow's final report"
-16b,668a0ce,4,route,49.1,0,6.7,3 tracks,0,22967,"gates fixed beside their macro pins (at most 14.3 um); signoff run --only slack,electrical,clocks,power,ir passes, 118.7 mW; stepping B's interval loop +0.9 ps"
+16a,ebf6fff,4,route,59.8,0,8.1,3 tracks,0,23038,"register-file clock gates, placed by the placer (the fixed places of ebf6fff left out): gates up to 81.5 um from their macro pins, 91.4 ps clock slew at a macro pin at SS; flow's final report"
+16b,ebf6fff,4,route,49.1,0,6.7,3 tracks,0,22967,"gates fixed beside their macro pins (at most 14.3 um); signoff run --only slack,electrical,clocks,power,ir passes, 118.7 mW; stepping B's interval loop +0.9 ps"
 16c,e9de36c,4,route,69.3,0,8.6,7 tracks,0,22948,"west column 4.32 um: routed wire 781,548 um against 796,681; lanes 0 and 1 at 86% and 73% in their strips; stepping B's interval loop +63.1 ps"
 16d,e9de36c,4,route,35.9,0,8.1,2 tracks,0,23000,"16c with repair refusing swaps to over 3x the leakage: SLVT 3.54% against 12.86%, standard-cell leakage 86 against 146 uW; not taken"
 16d,e9de36c,4,route,52.3,0,7.7,7 tracks,0,,"16c with power recovery after global route at a 40 ps margin: SLVT 10.38%; at a 10 ps margin 7.96% and +24.6 ps; not taken"
