@@ -257,6 +257,12 @@ latency, 1,033 bridge requests with 0 held bus changes, 64 of 64
 register-file clock pins behind their own gates (``make check_sram_gates``,
 which fails on run 14's layout with 0 of 64), and both steppings' views.
 
+The bench built with assertions on ran all ten tests without a failed
+assertion, so every macro enable found its gate open. Its wrapper assertion
+was seen to fail on a copy of the RTL whose wheel write gate leaves out the
+pending write: ``test=wheel`` stopped on ``a_write_clock`` of lane 0's first
+wheel macro, while ``test=workload``, which meets no pending write, passed.
+
 Sign-off
 --------
 
