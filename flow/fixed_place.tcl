@@ -10,6 +10,48 @@ set block [ord::get_db_block]
 set table [spare_register_table]
 set max_distance [ord::microns_to_dbu $::env(SPARE_MAX_DISTANCE)]
 
+# STATE_RAISED LOADS
+# Stepping B hangs each lane's hold select, its complement and the raised
+# bit's spare on the lane's state_raised net. Stepping A wires those three
+# inputs to it now, so that the repairs after this stage size the net's
+# driver for them; stepping B may resize no cell. The hold selects' other
+# inputs stay tied low and the spares' outputs stay unloaded, so the logic is
+# unchanged. The tie cell that each of these inputs had goes.
+source [file join [file dirname [info script]] signatures.tcl]
+set removed_ties 0
+for {set lane 0} {[dict exists $::registers "lane\[$lane\].u_lane.time_valid"]} {incr lane} {
+  lassign [lane_state_raised $lane] word nets
+  set raised [find_signal "lane $lane state_raised" $nets $word]
+  foreach {name pin} [list spare_lane${lane}_hold_select C spare_lane${lane}_hold_select_n C spare_lane${lane}_raised_set B] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 994 "the layout has no spare $name"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $raised
+    if {$old eq "NULL"} continue
+    set loads 0
+    set tie NULL
+    foreach other [$old getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      } elseif {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::env(SPARE_TIE_CELL)} {
+        set tie [$other getInst]
+      }
+    }
+    if {$loads == 0 && $tie ne "NULL"} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+      incr removed_ties
+    }
+  }
+  set source [driver $raised]
+  utl::info FLW 995 "lane $lane state_raised ([$raised getName], driven by [[[$source getInst] getMaster] getName]) takes its three spare inputs"
+}
+utl::info FLW 996 "$removed_ties tie cells of spare inputs wired to state_raised removed"
+
 # The resizer gives each spare input a tie cell of its own, named after the
 # spare, so ties are told apart by their master.
 set spares {}
