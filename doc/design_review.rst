@@ -443,8 +443,9 @@ paths and the gate's drive through by hand (G1 to G3).
        setup slack holds stepping B's interval loop reserve. The share is
        reported with every layout.
      - run 16: six placement draws of release 1.1 and three levers on run
-       16c, with SLVT share, leakage and slack; ``make check_slvt`` (at most
-       35%) in ``make signoff``
+       16c, with SLVT share, leakage and slack; run 17: 5.76% on run 16c's
+       placement with the repairs run again from detailed placement;
+       ``make check_slvt`` (at most 35%) in ``make signoff``
    * - W2
      - Run 14's sign-off power gives 235.6 of 279.4 mW to the register
        files; every ``rclk`` and ``wclk`` toggles in every cycle, while a
@@ -489,7 +490,8 @@ paths and the gate's drive through by hand (G1 to G3).
        finds its gate open.
      - run 16c, ``make gate_enable_slack`` at SS in func: gate enables
        +115.9 ps (bank read) to +288.3 ps (wheel read), against +87.1 to
-       +151.6 ps at the macros' own enables; 9.19 ns or more in shift; the
+       +151.6 ps at the macros' own enables; 9.19 ns or more in shift;
+       run 17: +74.2 to +283.1 ps against +56.4 to +98.7 ps; the
        wrapper's assertions in the bench with assertions (``make
        check_insert_latency``)
    * - G2

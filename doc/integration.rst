@@ -156,10 +156,11 @@ Power
 The block is held to a static drop of 3% on each rail, with its supply fed
 at its M9 straps and each macro at 1.2 mW. In a hierarchy the limit is
 shared between the levels, because their drops add: the chip's grid must
-keep its own share below what the block leaves. Sign-off measured 0.83% (5.8 mV, on VDD) and 0.79% on VSS at 118.8 mW
-with ideal supplies on the M9 straps of each net (10.8 um pitch), so the
-chip may drop about 2.1% up to those straps (run 16, release 1.2; 1.56%
-at 279.4 mW in run 14, release 1.1).
+keep its own share below what the block leaves. Sign-off measured 0.78%
+on VDD and 0.83% (5.8 mV) on VSS at 118.5 mW with ideal supplies on the M9
+straps of each net (10.8 um pitch), so the chip may drop about 2.1% up to
+those straps (run 17, release 1.2; 1.56% at 279.4 mW in run 14, release
+1.1).
 
 The power figure is sign-off's at the typical corner and the signed-off
 period, with the activity of a gate-level run of the bench's sustained
@@ -169,7 +170,7 @@ edge that reaches a macro pin, plus the requirements' 1.2 mW a macro. In
 release 1.2 each register-file clock pin has a gate of its own, so a macro
 is clocked only in cycles in which it may read or write, and its power
 follows its accesses: a workload that reads and writes the flow state more
-often draws more. Release 1.2's layouts give 118.8 mW, 75.3 of it in the
-register files (run 16); release 1.1's gave 279.4 mW (run 14). All these
+often draws more. Release 1.2's layouts give 118.5 mW, 75.3 of it in the
+register files (run 17); release 1.1's gave 279.4 mW (run 14). All these
 figures are estimates, because the macros' power comes from their typical
 Liberty.

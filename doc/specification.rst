@@ -671,8 +671,10 @@ narrows the west column:
   ties until then, so placement puts them anywhere. Right after detailed
   placement has set the registers' places, each spare moves to the nearest
   free sites beside the registers it serves, with its tie cells next to it,
-  and is fixed there. The later repair, tree and routing stages work
-  around it (``flow/fixed_place.tcl``).
+  and is fixed there. Before that, each lane's hold select, its complement
+  and the raised bit's spare get their ``state_raised`` inputs (Spare
+  cells). The later repair, tree and routing stages work around the spares
+  (``flow/fixed_place.tcl``).
 
 Power
 -----
@@ -749,7 +751,9 @@ needs (run 13), so the 108 cells are all.
 Stepping A ships first, and by the time the change is approved its base
 layers are fixed. The change therefore adds, removes, moves and resizes no
 cell. It takes the spare cells that stepping A keeps for it (Spare cells),
-moves their input pins from their tie cells to the found signals, moves the
+moves their input pins from their tie cells to the found signals (the
+three ``state_raised`` inputs of each lane stay where stepping A wired
+them), moves the
 interval registers' and the read register's data pins and the raised bit's
 input gates to the spares' outputs, and routes only the changed nets again.
 Stepping B then differs from stepping A in the metal and via layers alone,
@@ -760,7 +764,8 @@ flop.
 Spare cells
 -----------
 
-Stepping A carries the gates of stepping B as unconnected spare cells. The
+Stepping A carries the gates of stepping B as spare cells whose outputs are
+unloaded. The
 mix is the gate list above and nothing else: each of the 108 spares serves
 one gate of the change, and no general reserve is kept, because every cell
 must serve a function and the die goal leaves no room for one. The spares
@@ -805,11 +810,27 @@ starting utilization.
      - ``CTRL.RAISE_HOLD``
      - amid the bridge registers
 
-Every spare input is tied low through a ``TIELOx1`` cell, and every output is
-unloaded, so each spare holds a constant. The floorplan gives each spare one
-tie cell, and the placement resizer gives each tied input a tie cell of its
-own (352 in all). Every tie cell is fixed next to its spare, so the change
-only has to cut its short wire. The spare flop's clock pin is on the core
+Every spare input but three a lane is tied low through a ``TIELOx1`` cell,
+and every output is unloaded. The floorplan gives each spare one tie cell,
+and the placement resizer splits them further (356 tie cells for 381 tied
+inputs in run 17). Every tie cell is fixed next to its spare, so the change
+only has to cut its short wire.
+
+The three others are the inputs by which stepping B hangs each lane's hold
+select (``C`` of the AND3x4 and of the NAND3x2) and the raised bit's spare
+(``B`` of the AO21x1) on the lane's ``state_raised`` net. Stepping B may
+resize no cell, so the net's driver must be sized in stepping A for those
+loads: in run 16 stepping A drove lane 1's net with an OAI22xp33 for its own
+two loads, and stepping B left six pins at 332.8 ps of slew at SS against
+320. Right after detailed placement, stepping A therefore finds each lane's
+``state_raised`` net by its function, as the change does (Stepping B), and
+connects the three inputs to it; the tie cells that served only them go.
+The repairs that follow then size the driver for them, or put the hold
+selects behind a buffer of their own where the net is on a critical path
+(lane 0 in run 17), and stepping B keeps the net that each input has. The
+hold selects' other inputs stay tied low, so both hold a constant; the
+AO21x1's output follows ``state_raised`` and drives nothing. In run 17 those
+pins see 146 to 166 ps of slew at SS in stepping B. The spare flop's clock pin is on the core
 clock's port net when it enters, so the tree gives it an ungated
 ``clk_core`` leaf, which clocks ``CTRL.RAISE_HOLD`` whatever the clock gates
 do. Its data input is tied and its output feeds only the next scan input: the
