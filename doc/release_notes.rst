@@ -11,10 +11,10 @@ Release 1.2
 -----------
 
 Release 1.2 cuts the block's power under the sustained workload from 279.4
-to 118.8 mW by gating the register files' clocks, at the same speed, function
-and outline. Its layouts are built and their sign-off figures recorded (run
-16), but its release run has not run yet, so it has no tag and release 1.1
-stays the signed-off release.
+to 118.5 mW by gating the register files' clocks, at the same speed, function
+and outline. Its layouts are built and their sign-off figures recorded (runs
+16 and 17), but its release run has not run yet, so it has no tag and
+release 1.1 stays the signed-off release.
 
 What changed
 ~~~~~~~~~~~~
@@ -34,6 +34,13 @@ What changed
   0 and 1 in their strips (86% and 73% of their cells, against 55% and
   33%), shortens the routed wire by 1.9% and gives 20 ps more setup at the
   flow's final report.
+- Spares: stepping A wires each lane's hold select, its complement and the
+  raised bit's spare to the lane's ``state_raised`` net right after
+  detailed placement, so that repair sizes the net's driver for the loads
+  that stepping B hangs there; their other inputs stay tied and their
+  outputs unloaded. In run 16 stepping A drove lane 1's net with an
+  OAI22xp33, and stepping B, which resizes nothing, left six pins at 332.8
+  ps of slew at SS against 320 ps (run 17).
 - Checks: ``make check_sram_gates`` (every register-file clock pin on a gate
   of its own, on the tree), ``make gate_enable_slack``, ``make
   power_breakdown`` and ``make unit_spread``. Open items are listed in
@@ -43,31 +50,33 @@ Power
 ~~~~~
 
 Under the sustained workload the register files now see 10.8 clock-pin edges
-a cycle, one for each read or write, against 64.0. They take 75.3 mW,
-including the specification's 1.2 mW a macro, against 235.6 mW. Clock tree
-13.3 mW, flip-flops 21.9 mW and combinational logic 8.4 mW stay close to
-1.1's 13.6, 21.9 and 8.3 mW. The static drop fell with it, to 0.83% on VDD and 0.79% on VSS against 1.56%.
+a cycle, one for each read or write, against 64.0 (run 16). They take 75.3
+mW, including the specification's 1.2 mW a macro, against 235.6 mW. Clock
+tree 13.3 mW, flip-flops 21.8 mW and combinational logic 8.2 mW stay close
+to 1.1's 13.6, 21.9 and 8.3 mW (run 17). The static drop fell with it, to
+0.78% on VDD and 0.83% on VSS against 1.56%.
 
 Stepping B
 ~~~~~~~~~~
 
 Stepping B is the same patch on the new sources and the same metal-only
 change: 108 of the 108 spares taken, no cell added, removed, moved or
-resized, 684 nets rerouted. Its interval loop keeps +63.1 ps, against
-stepping A's +129.8 ps. Its sign-off run fails on slew at six pins (Open).
+resized, 669 nets rerouted (run 17). Its interval loop keeps +48.8 ps,
+against stepping A's +110.4 ps. Both steppings' recorded sign-off runs of
+run 17 gave SIGNOFF PASS: setup +55.0 ps and hold +8.8 and +8.7 ps.
 
 Open
 ~~~~
 
 - The release run of 1.2.
-- Stepping B's electrical check: six pins of lane 1 see 332.8 ps of slew at
-  SS against 320 ps, on the ``state_raised`` net that stepping A drives with
-  a minimum cell and stepping B loads with three spare inputs (run 16).
-  Stepping A must size that driver for stepping B.
-- The SLVT share is 12.86%, set by repair on the placement draw; the levers
-  that lower it cost more slack than the leakage they save (run 16).
-- The least SRAM clock offset over the macros is 30.9 ps at FF, against
-  40.1 ps in 1.1.
+- Stepping B's found signals other than ``state_raised`` keep the drivers
+  that stepping A's repairs give them for stepping A's loads alone; they
+  passed sign-off's electrical check in runs 16 and 17.
+- The SLVT share is set by repair on each draw: 12.86% in run 16 and 5.76%
+  in run 17 on the same placement. The levers that lower it cost more slack
+  than the leakage they save (run 16).
+- The least SRAM clock offset over the macros is 34.6 ps at FF (run 17),
+  against 40.1 ps in 1.1.
 - The items that 1.1 lists below and that the README still lists.
 
 Release 1.1

@@ -19,7 +19,9 @@ see the loads. The change keeps the net that each input has in stepping A.
 Synthesis, floorplan, global and detailed placement are run 16c's, unchanged:
 the layout was run again from detailed placement on 8 threads, so the
 placement picture is the same and the stages after it are a new draw of
-the repairs.
+the repairs. ``make finish`` on 8 threads in a fresh clone of 10cea53, from
+synthesis on with an empty build folder, wrote the same final netlist and
+DEF byte for byte (4.8 minutes).
 
 What the repairs did
 --------------------
@@ -159,3 +161,25 @@ mW, 4.1 of it in the macros. Each lane takes 13.1 to 13.2 mW.
 
 The timing audit (exceptions, clocks, constrained and sdc) ended 5,947 s
 into the run, against 5,572 s in run 16.
+
+Stepping B's run with ``--record`` on run 17's layout and its metal-only
+change, in the working checkout of commit c679678 on 8 cores
+(``runs/17/signoff_b.txt``): SIGNOFF PASS, 29 checks, figures written to
+``runs/signoff.csv``. Electrical passes, so no pin breaks the slew limit.
+Frozen 6 of 6 (ports, pins, pin order, outline, clock tree and base layers,
+nothing excepted), goals 5 of 5 (118.5 mW, 7,635 raises ignored, 0 cells
+added), 0 cells resized, removed or moved, 669 nets rerouted (684 in run
+16), setup +55.0 ps, hold +8.7 ps. Its timing audit ended 5,739 s into the
+run.
+
+A first stepping B run was stopped 20 minutes in: its electrical check
+failed only because the run 16 row in ``tb/pending`` no longer matched a
+failing pin (``runs/17/signoff_b_stopped.txt``). The row was removed, which
+leaves ``tb/pending`` empty, and the run started again.
+
+Not run
+-------
+
+- ``make release`` of release 1.2 in a fresh clone: both recorded runs
+  passed in the working checkout, but the release bars and one whole
+  ``make release`` from an empty build folder are still to come.

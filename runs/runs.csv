@@ -43,3 +43,4 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16f,11fe62e,4,signoff,77.0,0,8.8,,0,,"stepping B signoff run --record on 16c: 28 checks pass (frozen 6 of 6, goals 5 of 5, 0 cells added, 684 nets rerouted); electrical fails, 6 pins of lane 1 at 332.8 ps slew at SS against 320 (SIGNOFF FAIL)"
 17a,10cea53,4,route,47.9,0,8.4,6 tracks,0,22883,"run 16c from detailed placement with each lane's hold selects and raised-bit spare wired to state_raised in stepping A: lane 1's driver OAI22x1 (OAI22xp33 in 16c), stepping B's state_raised pins at 146 to 166 ps slew at SS; SLVT 5.76%; interval loop +110.4 ps in A and +48.8 ps in B"
 17b,10cea53,4,signoff,55.0,0,8.8,6 tracks,0,,"stepping A signoff run --record on 17a in the working checkout: SIGNOFF PASS, 28 checks, 118.5 mW, drop 0.83%; 15 own checks and 8 stepping B steps pass"
+17c,c679678,4,signoff,55.0,0,8.7,,0,,"stepping B signoff run --record on 17a: SIGNOFF PASS, 29 checks (electrical passes; frozen 6 of 6, goals 5 of 5, 0 cells added or resized, 669 nets rerouted), 118.5 mW; tb/pending emptied"
