@@ -456,7 +456,9 @@ paths and the gate's drive through by hand (G1 to G3).
        (specification, Register-file clock gates).
      - run 16: 10.8 clock-pin edges a cycle over all macros against 64.0,
        register files at 75.3 mW against 235.6 (both with 1.2 mW a macro),
-       block at 118.8 against 279.4 mW (run 16c); the wrapper's assertions in every bench run
+       block at 118.8 against 279.4 mW (run 16c); the wrapper's assertions in every bench run;
+       run 18 (release 1.2): both steppings SIGNOFF PASS under the release
+       bars with 118.54 mW against the power goal of at most 160 mW
    * - W3
      - The placement picture of run 13 shows lane 1's cells above lane 0's
        macro columns, lane 2's above lane 3's strip, and lane 0's across the
@@ -508,7 +510,7 @@ paths and the gate's drive through by hand (G1 to G3).
        check_sram_gates`` checks the final layout.
      - ``make check_sram_gates``: fails on run 14's layout (0 of 64 pins
        behind a gate), passes on run 16b's (64 of 64); in ``make signoff``
-       and CI
+       and CI; 64 of 64 in the release run of 1.2 (run 18)
    * - G3
      - Synthesis allows only ICGx1, which into a 25 fF macro clock pin and
        its wire gives about 175 ps of slew at TT against sign-off's 60 ps

@@ -12,9 +12,8 @@ Release 1.2
 
 Release 1.2 cuts the block's power under the sustained workload from 279.4
 to 118.5 mW by gating the register files' clocks, at the same speed, function
-and outline. Its layouts are built and their sign-off figures recorded (runs
-16 and 17), but its release run has not run yet, so it has no tag and
-release 1.1 stays the signed-off release.
+and outline. It is signed off by run 18 and tagged ``release-1.2``; releases
+1.1 and 1.0 keep their tags.
 
 What changed
 ~~~~~~~~~~~~
@@ -62,13 +61,59 @@ Stepping B
 Stepping B is the same patch on the new sources and the same metal-only
 change: 108 of the 108 spares taken, no cell added, removed, moved or
 resized, 669 nets rerouted (run 17). Its interval loop keeps +48.8 ps,
-against stepping A's +110.4 ps. Both steppings' recorded sign-off runs of
-run 17 gave SIGNOFF PASS: setup +55.0 ps and hold +8.8 and +8.7 ps.
+against stepping A's +110.4 ps. Both steppings gave SIGNOFF PASS in the
+recorded runs of run 17 and under the release bars in run 18.
+
+Figures
+~~~~~~~
+
+The figures come from run 18, the release run: ``make release`` in a fresh
+clone of commit aa2acb1 with an empty build folder, in which both
+configurations gave SIGNOFF PASS under sign-off's release bars and all 23
+own checks and stepping B steps passed (201 minutes on 8 cores). The
+release is tagged ``release-1.2``; the tagged commit adds only documents and
+records to aa2acb1. The final netlist and DEF are byte for byte those of run
+17, the recorded runs of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stepping A
+     - stepping B
+   * - sign-off, release bars
+     - SIGNOFF PASS, 29 checks (goals 3 of 3)
+     - SIGNOFF PASS, 30 checks (frozen with base layers 6 of 6, goals 5
+       of 5)
+   * - setup slack at 1.12 GHz, worst over modes and corners
+     - +55.0 ps (1.1: +35.9 ps)
+     - +55.0 ps (1.1: +35.9 ps)
+   * - hold slack, worst
+     - +8.75 ps (1.1: +8.5 ps)
+     - +8.75 ps (1.1: +8.5 ps)
+   * - grants, sustained workload
+     - 3,563 grants/us (3,100 required)
+     - 3,563 grants/us
+   * - power (at most 160 mW); static drop, worst rail (estimates)
+     - 118.54 mW; 0.83% (1.1: 279.4 mW; 1.56%)
+     - 118.54 mW; 0.83% (1.1: 279.4 mW; 1.56%)
+   * - die; starting utilization
+     - 267.84 x 135.0 um, 36,158 um2; 62.35% (1.1: 62.08%)
+     - the same outline, pins and base layers
+   * - placed standard cells; synthesized cells; macros
+     - 97,460 (1.1: 96,682); 88,415 (1.1: 87,365); 32
+     - 97,460; 88,805 (1.1: 87,554); 32
+   * - interval loop at SS, routed
+     - +110.4 ps (1.1: +90.1 ps)
+     - +48.8 ps (1.1: +39.6 ps)
+   * - change against stepping A
+     -
+     - 108 spares taken (107 gates, 1 flop), 0 cells added, removed,
+       moved or resized, 669 nets rerouted (1.1: 848)
 
 Open
 ~~~~
 
-- The release run of 1.2.
 - Stepping B's found signals other than ``state_raised`` keep the drivers
   that stepping A's repairs give them for stepping A's loads alone; they
   passed sign-off's electrical check in runs 16 and 17.

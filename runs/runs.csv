@@ -44,3 +44,6 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17a,10cea53,4,route,47.9,0,8.4,6 tracks,0,22883,"run 16c from detailed placement with each lane's hold selects and raised-bit spare wired to state_raised in stepping A: lane 1's driver OAI22x1 (OAI22xp33 in 16c), stepping B's state_raised pins at 146 to 166 ps slew at SS; SLVT 5.76%; interval loop +110.4 ps in A and +48.8 ps in B"
 17b,10cea53,4,signoff,55.0,0,8.8,6 tracks,0,,"stepping A signoff run --record on 17a in the working checkout: SIGNOFF PASS, 28 checks, 118.5 mW, drop 0.83%; 15 own checks and 8 stepping B steps pass"
 17c,c679678,4,signoff,55.0,0,8.7,,0,,"stepping B signoff run --record on 17a: SIGNOFF PASS, 29 checks (electrical passes; frozen 6 of 6, goals 5 of 5, 0 cells added or resized, 669 nets rerouted), 118.5 mW; tb/pending emptied"
+18a,aa2acb1,4,signoff,55.0,0,8.8,,0,,"make release in a fresh clone with no specification lock beside it: stepping A SIGNOFF PASS under the release bars, 28 checks, lock not applicable; stopped as stepping B's run started, and run again beside the lock"
+18b,aa2acb1,4,signoff,55.0,0,8.8,6 tracks,0,22883,"release 1.2, make release in a fresh clone: stepping A SIGNOFF PASS under the release bars, 29 checks with lock, 118.54 mW, drop 0.83%; 23 own checks and stepping B steps pass; final netlist and DEF byte for byte run 17's"
+18c,aa2acb1,4,signoff,55.0,0,8.7,,0,,"release 1.2: stepping B SIGNOFF PASS under the release bars, 30 checks (frozen 6 of 6, goals 5 of 5, 0 cells added or resized, 669 nets rerouted); make release exited 0 after 201 min"
