@@ -21,7 +21,9 @@ module rca_merge
   output logic [3:0][31:0]              beat_grant
 );
 
-  localparam int RANK_BITS = $clog2(NUM_LANES + 1);
+  // A rank counts up to NUM_LANES and is compared with the beat's four slots,
+  // so it is at least three bits wide at every lane count.
+  localparam int RANK_BITS = $clog2(NUM_LANES + 1) > 3 ? $clog2(NUM_LANES + 1) : 3;
 
   // ROUND-ROBIN START
   // The start lane P is kept as a thermometer, at_or_after[m] = (m >= P), so

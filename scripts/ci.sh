@@ -38,6 +38,11 @@ stepping_b_bench() {
 }
 step eco_bench stepping_b_bench
 
+# THREE LANES
+# The bench built at three lanes, the least lane count, runs its traffic
+# tests; each must end in BENCH PASS.
+step lanes3 make lanes3
+
 # OWN CHECK ON A BAD INPUT
 # The spare count must fail a change that takes one spare too many.
 step spare_count_test make check_spares_test

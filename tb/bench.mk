@@ -20,8 +20,9 @@ endif
 
 BINARY = $(call sim_binary,$(BENCH_DIR)/obj,$(TOP))
 LANES5_BINARY = $(call sim_binary,$(BENCH_DIR)/lanes5/obj,$(TOP))
+LANES3_BINARY = $(call sim_binary,$(BENCH_DIR)/lanes3/obj,$(TOP))
 
-.PHONY: build compare unordered selfcheck lanes5 four_state lint clean
+.PHONY: build compare unordered selfcheck lanes3 lanes5 four_state lint clean
 
 build: $(BINARY)
 
@@ -51,18 +52,41 @@ selfcheck: $(BINARY)
 	  echo "$$test: `grep -E 'FIGURE grants|RUN ' $(BENCH_DIR)/$$test.selfcheck.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/$$test.selfcheck.log` pass"; \
 	done
 
+# The bench built at another lane count: lanes_tb(N) writes a copy of the
+# bench whose design instance takes the bench's NUM_LANES, and lanes_build(N)
+# builds it with NUM_LANES = N.
+lanes_tb = sed 's/^  ragusa_rca dut (/  ragusa_rca \#(.NUM_LANES(NUM_LANES)) dut (/' tb/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes$(1)/tb_ragusa_rca.sv
+lanes_build = $(call sim_build,$(SIM_VERILATE),$(BUILD_JOBS),$(TOP),rtl,$(BENCH_DIR)/lanes$(1)/obj) $(call sim_param,NUM_LANES,$(1)) $(RTL_FILES) \
+  model/rca_model.sv $(BENCH_DIR)/lanes$(1)/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes$(1)/build.log 2>&1
+
 # five lanes, to reach the bank select at a lane count that is not a power of two
 $(LANES5_BINARY): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/lanes5
-	sed 's/^  ragusa_rca dut (/  ragusa_rca #(.NUM_LANES(NUM_LANES)) dut (/' tb/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv
-	$(call sim_build,$(SIM_VERILATE),$(BUILD_JOBS),$(TOP),rtl,$(BENCH_DIR)/lanes5/obj) $(call sim_param,NUM_LANES,5) $(RTL_FILES) \
-	  model/rca_model.sv $(BENCH_DIR)/lanes5/tb_ragusa_rca.sv > $(BENCH_DIR)/lanes5/build.log 2>&1
+	$(call lanes_tb,5)
+	$(call lanes_build,5)
 
 lanes5: $(LANES5_BINARY)
 	@for test in handles hot registers; do \
 	  $(LANES5_BINARY) +test=$$test $(LANES5_FLAGS) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/lanes5/$$test.log 2>&1; \
 	  echo "lanes5 $$test: `grep -m 2 -E 'BENCH FAIL|RUN ' $(BENCH_DIR)/lanes5/$$test.log | tr '\n' ' '` `grep -c 'BENCH PASS' $(BENCH_DIR)/lanes5/$$test.log` pass"; \
 	done
+
+# three lanes, the least that the block is sized for, where the merge's rank
+# is widest against its lane count. Every run must end in BENCH PASS.
+LANES3_TESTS = workload hot one_lane backpressure handles registers
+
+$(LANES3_BINARY): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/lanes3
+	$(call lanes_tb,3)
+	$(call lanes_build,3)
+
+lanes3: $(LANES3_BINARY)
+	@status=0; for test in $(LANES3_TESTS); do \
+	  $(LANES3_BINARY) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/lanes3/$$test.log 2>&1; \
+	  passes=`grep -c '^BENCH PASS' $(BENCH_DIR)/lanes3/$$test.log`; \
+	  echo "lanes3 $$test: `grep -m 2 -E 'BENCH FAIL|RUN |FIGURE grants' $(BENCH_DIR)/lanes3/$$test.log | tr '\n' ' '` $$passes pass"; \
+	  if [ "$$passes" -eq 0 ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/lanes3/$$test.log; then status=1; fi; \
+	done; exit $$status
 
 # the design from an unknown start, in four states; a netlist goes in FOUR_STATE_FILES
 FOUR_STATE_FILES ?= $(RTL_FILES)
