@@ -404,9 +404,9 @@ by a four-phase handshake:
    and, once the synchronized acknowledge is low, raises ``req`` with address,
    direction and data held in flip-flops.
 2. The core synchronizes ``req`` through two flip-flops. At the first core
-   edge at which the second stage is high and ``ack`` is low, the core performs
-   the access (a write updates its register, a read loads ``rdata``) and sets
-   ``ack``.
+   edge at which the second stage is high, ``ack`` is low and the core is out
+   of reset, the core performs the access (a write updates its register, a
+   read loads ``rdata``) and sets ``ack``.
 3. The front end synchronizes ``ack`` through two flip-flops. When it sees it
    high it loads ``hrdata`` from ``rdata``, ends the transfer with OKAY and
    lowers ``req``.
@@ -415,12 +415,20 @@ by a four-phase handshake:
 ``rdata``, address and data are held stable while they cross, so they are
 sampled under the handshake without synchronizers. The constraints time them
 with a maximum delay of one core period and no hold check, which holds only
-while they are stable: the request bus (address, direction and data) must
-not change while ``req`` is high, nor ``rdata`` while ``ack`` is high. The
-bench checks both with a probe bound into each side of the bridge (``make
-check_bridge_hold``), which fails on a copy of the front end that raises
-``req`` one edge before it takes ``hwdata``, and on a copy of the core side
-that loads ``rdata`` in every cycle.
+while they are stable for as long as the other side may sample them: the
+request bus (address, direction and data) must not change while ``req`` is
+high, and ``rdata`` must not change while ``ack`` or either stage of the
+front end's ``ack`` synchronizer is high, since the front end loads
+``hrdata`` on its synchronized copy of ``ack``. A core reset clears ``ack``
+while that copy can still be high, so the core performs no access during a
+core reset. The bench checks both rules with a probe on each side of the
+bridge (``make check_bridge_hold``), which fails on a copy of the front end
+that raises ``req`` one edge before it takes ``hwdata``, on a copy of the
+core side that loads ``rdata`` in every cycle, and on a copy whose core side
+performs accesses during a core reset. A directed bench (``make
+check_bridge_reset_read``) sweeps the fall of ``rst_core_n`` across a read
+in steps of a fifth of a core period, and every read must end ERROR or OKAY
+with the value read; it fails on that last copy.
 
 Resets
 ------

@@ -193,9 +193,10 @@ check_utilization:
 
 # BRIDGE HOLD
 # The bench with a probe bound into both sides of the register bridge: every
-# bench test runs, and a held bus that changes while its handshake holds it
-# fails the check. Its test runs it on two faulty copies of the RTL, one for
-# each side, and passes only when the check fails on both with held bus
+# bench test runs, and a held bus that changes while the other side may
+# sample it fails the check. Its test runs it on three faulty copies of the
+# RTL, the request side, the read data and the core side's access during a
+# core reset, and passes only when the check fails on each with held bus
 # changes counted.
 BRIDGE_HOLD_DIR = $(HANDOFF)/bridge_hold
 bridge_hold = SIM_BENCH='$(call sim_build,$(SIM_VERILATE),3,tb_ragusa_rca,$(PROJECT_ROOT)/rtl,$(1)/obj)' \
@@ -207,13 +208,34 @@ check_bridge_hold:
 
 check_bridge_hold_test:
 	tests/bridge_hold_mutants.sh $(BRIDGE_HOLD_DIR)/test $(RTL_FILES)
-	@status=0; for side in request read; do \
+	@status=0; for side in request read reset; do \
 	  $(call bridge_hold,$(BRIDGE_HOLD_DIR)/test/$$side/run) $(addprefix $(BRIDGE_HOLD_DIR)/test/$$side/rtl/,$(notdir $(RTL_FILES))) \
 	    > $(BRIDGE_HOLD_DIR)/test/$$side.txt 2>&1 && { echo "FAIL the check passed the faulty $$side side"; status=1; continue; }; \
 	  if grep -qE '^bridge hold: .* [1-9][0-9]* held bus changes' $(BRIDGE_HOLD_DIR)/test/$$side.txt; then \
 	    echo "ok   the check fails the faulty $$side side: `tail -n 1 $(BRIDGE_HOLD_DIR)/test/$$side.txt`"; \
 	  else echo "FAIL the check failed the faulty $$side side without a held bus change"; tail -n 3 $(BRIDGE_HOLD_DIR)/test/$$side.txt; status=1; fi; \
 	done; exit $$status
+
+# BRIDGE READ ACROSS A CORE RESET
+# A directed bench sweeps the fall of rst_core_n across a register read, and
+# every read must end ERROR or OKAY with the value written. Its test runs it
+# on the copy of the RTL whose core side performs accesses during a core
+# reset, and passes only when the check fails there with wrong reads counted.
+BRIDGE_RESET_READ_DIR = $(HANDOFF)/bridge_reset_read
+bridge_reset_read = SIM_BENCH='$(call sim_build,$(SIM_VERILATE),3,bridge_reset_read_tb,$(PROJECT_ROOT)/rtl,$(1)/obj)' \
+  SIM_BENCH_BINARY='$(call sim_binary,$(1)/obj,bridge_reset_read_tb)' scripts/check_bridge_reset_read.sh $(1)
+
+.PHONY: check_bridge_reset_read check_bridge_reset_read_test
+check_bridge_reset_read:
+	$(call bridge_reset_read,$(BRIDGE_RESET_READ_DIR)) $(RTL_FILES)
+
+check_bridge_reset_read_test:
+	tests/bridge_hold_mutants.sh $(BRIDGE_RESET_READ_DIR)/test $(RTL_FILES)
+	@$(call bridge_reset_read,$(BRIDGE_RESET_READ_DIR)/test/reset/run) $(addprefix $(BRIDGE_RESET_READ_DIR)/test/reset/rtl/,$(notdir $(RTL_FILES))) \
+	  > $(BRIDGE_RESET_READ_DIR)/test/reset.txt 2>&1 && { echo "FAIL the check passed the faulty core side"; exit 1; }; \
+	if grep -qE '^reset read sweep: .* [1-9][0-9]* wrong$$' $(BRIDGE_RESET_READ_DIR)/test/reset.txt; then \
+	  echo "ok   the check fails the faulty core side: `grep '^reset read sweep' $(BRIDGE_RESET_READ_DIR)/test/reset.txt`"; \
+	else echo "FAIL the check failed the faulty core side without a wrong read"; tail -n 3 $(BRIDGE_RESET_READ_DIR)/test/reset.txt; exit 1; fi
 
 INSERT_LATENCY_DIR = $(HANDOFF)/insert_latency
 check_insert_latency:
@@ -242,6 +264,7 @@ SIGNOFF_FLAGS ?=
 OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=scan_shift clocks=check_clocks \
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency bridge_hold=check_bridge_hold \
+  bridge_reset_read=check_bridge_reset_read lanes3=lanes3 \
   loops=loop_slack sram_gates=check_sram_gates gate_enables=gate_enable_slack
 
 .PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record release

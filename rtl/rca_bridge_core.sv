@@ -6,7 +6,7 @@ module rca_bridge_core (
   // FABRIC SIDE
   input  logic        req,            // from clk_fabric
   output logic        ack,
-  output logic [31:0] read_data,      // held for the fabric while ack is high
+  output logic [31:0] read_data,      // held while ack or the fabric side's copy of it is high
 
   // REGISTER BLOCK
   output logic        access,         // one-cycle strobe, the core performs the access
@@ -21,7 +21,11 @@ module rca_bridge_core (
     .q   (req_sync)
   );
 
-  assign access = req_sync & ~ack;
+  // The core reset clears ack while req may still be high, and the fabric
+  // side's copy of ack can stay high for two of its edges after that. The
+  // access waits for the end of the reset, so read_data keeps the value that
+  // the core read before it for as long as the fabric side may take it.
+  assign access = req_sync & ~ack & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -53,6 +53,13 @@ step spare_count_test make check_spares_test
 step bridge_hold make check_bridge_hold
 step bridge_hold_test make check_bridge_hold_test
 
+# BRIDGE READ ACROSS A CORE RESET
+# A read across the start of a core reset ends ERROR or OKAY with the value
+# read, and the check fails on the core side that performs accesses during a
+# core reset.
+step bridge_reset_read make check_bridge_reset_read
+step bridge_reset_read_test make check_bridge_reset_read_test
+
 # LAYOUT
 step flow make finish def_3_place
 step early signoff run signoff/ragusa_rca.toml --early build/flow/results/asap7/ragusa_rca/base/3_place.def --out build/signoff_early
