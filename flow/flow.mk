@@ -163,6 +163,25 @@ $(FLOW_BUILD)/gates/%.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(PROJ
 	  openroad -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/gate_enable_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	grep -E '^(func|shift) ' $@.tmp > $@
 
+# REGISTER-FILE PATHS
+# Worst setup and hold slack at SS and FF of the paths launched or captured
+# at a register-file pin, beside the whole block's, on the routed layout, and
+# the scale that the constraints put on the macro's typical view.
+MACRO_REPORTS = $(FLOW_BUILD)/macros/slow.log $(FLOW_BUILD)/macros/fast.log
+
+.PHONY: macro_slack
+macro_slack: $(MACRO_REPORTS)
+	cat $^
+
+$(FLOW_BUILD)/macros/%.log: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(PROJECT_ROOT)/scripts/macro_slack.tcl \
+  $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/common.sdc
+	mkdir -p $(dir $@)
+	CORNER=$* SDC=$(PROJECT_ROOT)/constraints/func.sdc LIBS='$(call corner_libs,$*)' LEFS='$(PLATFORM_LEFS)' DEF=$< \
+	  SPEF=$(RESULTS)/6_final.spef \
+	  openroad -exit -no_init -threads 2 $(PROJECT_ROOT)/scripts/macro_slack.tcl > $@.tmp 2>&1; \
+	  status=$$?; grep -E '^(corner|slow|fast|register-file|FAIL|PASS)' $@.tmp > $@.part; \
+	  if [ $$status -eq 0 ] && grep -q '^PASS' $@.part; then mv $@.part $@; else cat $@.part; exit 1; fi
+
 # REGISTER-FILE CLOCK GATES
 # Every register-file clock pin of the final layout hangs alone on its own
 # clock gate, which hangs on the tree.

@@ -265,7 +265,7 @@ OWN_STEPS = spare_bit=check_spare_bit four_state=four_state_final scan_shift=sca
   floorplan_placed=check_placed floorplan_final=check_final routed=check_routed equivalence=equivalence \
   slvt_share=check_slvt utilization=check_utilization insert_latency=check_insert_latency bridge_hold=check_bridge_hold \
   bridge_reset_read=check_bridge_reset_read lanes3=lanes3 \
-  loops=loop_slack sram_gates=check_sram_gates gate_enables=gate_enable_slack
+  loops=loop_slack sram_gates=check_sram_gates gate_enables=gate_enable_slack macro_paths=macro_slack
 
 .PHONY: signoff signoff-own signoff_run signoff_run_b signoff_record release
 signoff-own:

@@ -21,7 +21,7 @@ for step in "$@"; do
     failures="$failures $name"
   fi
   printf '%-16s %-5s %5d s  %s\n' "$name" "$result" $(($(date +%s) - start)) "$log_dir/$name.log"
-  grep -E '^(SIGNOFF |FAIL|ok |open |scan chains|SCAN SHIFT|FOUR STATE|equivalence|utilization|slvt|insert latency|routed design|spares taken|bridge hold|interval_loop|  on it|stepping [AB]:|register-file|(func|shift) +(bank|wheel))' "$log_dir/$name.log" | grep -v '^ok ' | tail -6 | sed 's/^/    /'
+  grep -E '^(SIGNOFF |FAIL|ok |open |scan chains|SCAN SHIFT|FOUR STATE|equivalence|utilization|slvt|insert latency|routed design|spares taken|bridge hold|interval_loop|  on it|stepping [AB]:|register-file|(slow|fast) +(setup|hold)|PASS register|(func|shift) +(bank|wheel))' "$log_dir/$name.log" | grep -v '^ok ' | tail -6 | sed 's/^/    /'
 done
 
 echo "failed steps:${failures:- none}"
