@@ -22,10 +22,20 @@ module rca_bridge_core (
   );
 
   // The core reset clears ack while req may still be high, and the fabric
-  // side's copy of ack can stay high for two of its edges after that. The
-  // access waits for the end of the reset, so read_data keeps the value that
-  // the core read before it for as long as the fabric side may take it.
-  assign access = req_sync & ~ack & ~rst;
+  // side's copy of ack can stay high for two of its edges after that. No
+  // access is performed from the first core edge of a reset until the edge
+  // after it ends, so read_data keeps the value that the core read before
+  // the reset for as long as the fabric side may take it. running is the
+  // reset as the core clock registers it: taken straight from the
+  // synchronizer, whose stages clear asynchronously, the access would be an
+  // untimed enable, which keeps read_data off a clock gate.
+  logic running;
+
+  always_ff @(posedge clk) begin
+    running <= ~rst;
+  end
+
+  assign access = req_sync & ~ack & running;
 
   always_ff @(posedge clk) begin
     if (rst) begin

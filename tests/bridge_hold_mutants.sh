@@ -28,4 +28,4 @@ change() {
 }
 change request rca_ahb_slave.sv "      capture <= take & supported;" "      capture <= take & supported; req <= take & supported;"
 change read rca_bridge_core.sv "    if (access) begin" "    if (1'b1) begin"
-change reset rca_bridge_core.sv "  assign access = req_sync & ~ack & ~rst;" "  assign access = req_sync & ~ack;"
+change reset rca_bridge_core.sv "  assign access = req_sync & ~ack & running;" "  assign access = req_sync & ~ack;"
