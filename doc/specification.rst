@@ -404,8 +404,8 @@ by a four-phase handshake:
    and, once the synchronized acknowledge is low, raises ``req`` with address,
    direction and data held in flip-flops.
 2. The core synchronizes ``req`` through two flip-flops. At the first core
-   edge at which the second stage is high, ``ack`` is low and the core is out
-   of reset, the core performs the access (a write updates its register, a
+   edge at which the second stage is high, ``ack`` is low and the core was
+   out of reset at the edge before, the core performs the access (a write updates its register, a
    read loads ``rdata``) and sets ``ack``.
 3. The front end synchronizes ``ack`` through two flip-flops. When it sees it
    high it loads ``hrdata`` from ``rdata``, ends the transfer with OKAY and
@@ -420,8 +420,10 @@ request bus (address, direction and data) must not change while ``req`` is
 high, and ``rdata`` must not change while ``ack`` or either stage of the
 front end's ``ack`` synchronizer is high, since the front end loads
 ``hrdata`` on its synchronized copy of ``ack``. A core reset clears ``ack``
-while that copy can still be high, so the core performs no access during a
-core reset. The bench checks both rules with a probe on each side of the
+while that copy can still be high, so the core performs no access from the
+second core edge of a core reset to the first edge after it ends, and an
+access at the first edge is never acknowledged, since that edge clears
+``ack``. The bench checks both rules with a probe on each side of the
 bridge (``make check_bridge_hold``), which fails on a copy of the front end
 that raises ``req`` one edge before it takes ``hwdata``, on a copy of the
 core side that loads ``rdata`` in every cycle, and on a copy whose core side
