@@ -67,13 +67,38 @@ set reset_pin [value [[$block findBTerm rst_core_n] getNet]]
 set core_reset [invert [expr {($scan_mode & $reset_pin) | (~$scan_mode & [registered u_core_reset_sync.stage2] & $::mask)}]]
 
 # CTRL.RAISE_HOLD REGISTER
-set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridge_core.ack] & $::mask}]
+# The bridge performs an access only while its registered copy of the core
+# reset shows the core running. Synthesis may merge the store with parts of
+# the address decode and keep no net of the store alone. The write enable
+# below ANDs the store with the whole CTRL decode, and the new register takes
+# the core reset first, so any net that equals the store wherever the CTRL
+# decode holds and the core is out of reset serves. The lightest such net in
+# the write flag's fanout is taken; eco_equivalence proves the result.
+set access [expr {[registered u_bridge_core.u_req_sync.q] & ~[registered u_bridge_core.ack] & \
+  [registered u_bridge_core.running] & $::mask}]
 set store_word [expr {$access & [registered u_ahb_slave.write]}]
+set ctrl_decode [expr {~[registered {u_ahb_slave.address[6]}] & ~[registered {u_ahb_slave.address[3]}] & \
+  ~[registered {u_ahb_slave.address[2]}] & [registered {u_ahb_slave.address[1]}] & \
+  ~[registered {u_ahb_slave.address[0]}] & ~$core_reset & $::mask}]
+
+proc find_where {label nets expected care} {
+  set found {}
+  foreach net $nets {
+    if {([value $net] & $care) == ($expected & $care)} {
+      lappend found [list [weak $net] $net]
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 963 "no net carries $label"
+  }
+  set net [lindex [lsort -integer -index 0 $found] 0 1]
+  utl::info FLW 962 "$label is net [$net getName]"
+  return $net
+}
 
 set read_register [register {u_bridge_core.read_data[8]}]
-set store [find_signal store [fanout [list [reg_net u_ahb_slave.write QN]] 3] $store_word]
+set store [find_where "store at the CTRL decode" [fanout [list [reg_net u_ahb_slave.write QN]] 3] $store_word $ctrl_decode]
 set reset [find_signal "core reset" [cone [list [pin_net [register {u_regs.now[0]}] D]] 6] $core_reset]
-
 # Bus bits are taken from the buffers after their registers where there are
 # any, so that the new loads do not slow the register outputs, which start
 # the existing decode paths.
