@@ -5,7 +5,7 @@ import sys
 CHAINS = 16
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
 BUFFER = re.compile(r"^(BUF|HB)\w*x")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(CKINVDC|INV)x")
 SCAN_FLOP = re.compile(r"^SDF")
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
