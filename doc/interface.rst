@@ -135,7 +135,8 @@ Feedback port
 
 A beat is accepted at an edge at which ``fb_ready`` is high. It carries the
 events of the slots whose ``fb_valid`` bit is set, in any combination, and
-the events of one beat are taken in slot order. ``fb_ready`` does not depend on
+the events of one beat are taken in slot order. The source may change or
+withdraw a beat until an edge accepts it. ``fb_ready`` does not depend on
 ``fb_valid``. It is low during a core reset and until initialization ends:
 after the core reset synchronizer releases (cycle 0) it first rises in cycle
 129. After that it is low in cycle k+1 only when some lane queue holds more
@@ -286,7 +287,9 @@ k, sets ``INSPECT_BUSY`` from cycle k+1 and sends an inspection to the flow's
 lane, where it is pending from cycle k+2 until the lane's read stage takes it. The inspection captures the flow-state word as
 the flow has it in the inspection's update cycle (see :doc:`specification`,
 flow state) into ``INSPECT_LO`` and ``INSPECT_HI`` and clears
-``INSPECT_BUSY``. Software polls ``STATUS`` before reading the word. A write
+``INSPECT_BUSY``. ``INSPECT_LO`` and ``INSPECT_HI`` hold the word, and
+``INSPECT_BUSY`` is clear, from cycle u+2, where u is the inspection's update
+cycle. Software polls ``STATUS`` before reading the word. A write
 with a handle of 3,072 or above is stored and starts nothing. A write while
 ``INSPECT_BUSY`` is set is stored and starts nothing.
 
@@ -306,6 +309,12 @@ AHB responses
      - ERROR, two cycles, no effect
    * - core in reset when the address phase is taken, or while waiting
      - ERROR, two cycles, no effect visible after the reset
+   * - near the edges of a core reset
+     - The front end sees the core reset up to three ``clk_fabric`` edges
+       after ``rst_core_n`` falls, and its end up to three ``clk_core`` and
+       then three ``clk_fabric`` edges after it rises. In those windows an
+       access may end either way, and an OKAY returns what the core
+       performed before the reset.
    * - ``htrans`` IDLE or BUSY
      - OKAY, no wait
 
@@ -332,14 +341,15 @@ Where requests meet
    * - an event whose flow has a grant that is not yet due
      - the interval is updated and no second grant is scheduled
    * - an insert into a full window
-     - it waits with its lane frozen, and the window moves forward with the
-       drain until a slot has room; ``fb_ready`` falls once that lane's queue
-       holds more than 8 events
+     - it waits with its lane frozen. The window stays at the target slot
+       until the guard D + 2 passes it, and then moves with the drain;
+       ``fb_ready`` falls once that lane's queue holds more than 8 events
    * - a class table write during traffic
      - an event uses the table as it stands when it leaves its data stage, a
        grant takes the quantum as it stands when the merge forms it
    * - an AHB access during a core reset
-     - ERROR, nothing written
+     - ERROR, nothing written, but for the windows at the reset's edges
+       that the AHB responses give
    * - a handle of 3,072 or above
      - dropped, counted in ``DROPPED``, not seen by any lane
    * - unsupported size, misaligned or unmapped address

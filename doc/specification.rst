@@ -50,6 +50,11 @@ N = 4. The figures that follow from N:
      - ``N * 1.12``
      - 4.48, against 3.1 at line rate
 
+Capacity is not the rate that traffic gets. Three lanes' capacity is 8% over
+line rate, and the bench's workload, which keeps every lane busy, gets 3,225
+grants/us from three lanes (``make lanes3``, run 19), 4% over, against 3,592
+from four. The block is sized, laid out and signed off at four lanes only.
+
 A flow's handle ``h`` (12 bits) selects lane ``h mod N`` and local index
 ``h div N``. The flow-state bank is ``local div 128`` and the word address
 ``local mod 128``. Handles of 3,072 and above are dropped and counted.
@@ -332,7 +337,8 @@ each cycle that it sits there, with D as it stands in that cycle:
   ``s[TB+7:8]`` of the slot it actually takes. The word is written in the
   insert stage.
 - With no eligible slot, the event waits and the pipeline freezes. The window
-  slides forward with the pointer in the next cycle.
+  stays at the target slot until the guard D + 2 passes it, and then moves
+  with the drain.
 
 The write-back of the flow-state word is made in the cycle in which the
 operation leaves the reserve stage.
@@ -405,8 +411,8 @@ by a four-phase handshake:
    direction and data held in flip-flops.
 2. The core synchronizes ``req`` through two flip-flops. At the first core
    edge at which the second stage is high, ``ack`` is low and the core was
-   out of reset at the edge before, the core performs the access (a write updates its register, a
-   read loads ``rdata``) and sets ``ack``.
+   out of reset at the edge before, the core performs the access (a write
+   updates its register, a read loads ``rdata``) and sets ``ack``.
 3. The front end synchronizes ``ack`` through two flip-flops. When it sees it
    high it loads ``hrdata`` from ``rdata``, ends the transfer with OKAY and
    lowers ``req``.
