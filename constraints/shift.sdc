@@ -17,3 +17,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# BRIDGE RESET COPY
+# The bridge registers the core reset for its access strobe. In shift mode the
+# scan bypass drives that register's data pin from rst_core_n alone, so it
+# gets the bound and the hold cut of the other core reset ends (common
+# constraints). They stand here, not with those ends: synthesis reads the
+# functional constraints, where an exception on this pin makes the access an
+# enable that it keeps off a clock gate.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_bridge_core.running*/D}] $core_period
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_bridge_core.running*/D}]

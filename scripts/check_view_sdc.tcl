@@ -65,12 +65,15 @@ foreach pin [listed $report] {
   fail "register clock pin without a clock: $pin"
 }
 # In shift mode scan_en selects every flop's scan input, so a data pin is no
-# endpoint, except where the core reset's maximum delay ends on one. That pin
-# is bounded by the delay alone, and is listed instead of judged.
+# endpoint, except where the core reset's maximum delay ends on one: the
+# front end's core-state synchronizer and the bridge's registered copy of the
+# core reset. Such a pin is bounded by the delay alone, and is listed instead
+# of judged.
 set report [capture {check_setup -verbose -unconstrained_endpoints}]
 set listed 0
 foreach pin [listed $report] {
-  if {$::env(MODE) eq "shift" && [string match {u_ahb_slave.u_core_ready_sync.stage1*/D} $pin]} {
+  if {$::env(MODE) eq "shift" && ([string match {u_ahb_slave.u_core_ready_sync.stage1*/D} $pin] ||
+                                  [string match {u_bridge_core.running*/D} $pin])} {
     puts "shift mode: $pin is bounded by the core reset's maximum delay alone"
     incr listed
   } else {
