@@ -240,7 +240,9 @@ for the review itself.
      - run 08 (reset bound 11,763 to 8 endpoints in shift mode, by the
        timer); sign-off's exceptions, constrained and sdc checks of runs
        11 and 12; the bridge's held buses under the crossing bounds by
-       ``make check_bridge_hold`` and its test (run 15)
+       ``make check_bridge_hold`` and its test (run 15), with the read data
+       held while the front end's synchronized acknowledge can be high and
+       a core reset swept across a read (run 19)
    * - E1
      - Stepping B's change copied 3,033 gates of a new synthesis into the
        routed layout. Against stepping A, sign-off's frozen check counted

@@ -63,9 +63,12 @@ the same in both folders.
 Each timing model is written from a session with its one corner loaded, so
 that the fast model carries the fast clock to output. The kit has one set of
 extraction rules, so the SS and FF parasitics are the same file. The
-register file macro has a typical Liberty only, which every corner loads,
-so the SS and FF models time the macro with typical data and are estimates.
-So is every figure below that depends on the macro's timing or power.
+register file macro has a typical Liberty only, which every corner loads.
+The constraints scale it by the kit's own cells' scaling from typical: its
+read 1.45 times slower late and 0.73 times faster early, and its input setup
+and hold checks 1.45 times longer, at every corner. The SS and FF models
+and every figure below that depends on the macro's timing or power are
+therefore estimates from a scaled typical view, not characterized data.
 
 The two steppings' models share their library and cell names, so a session
 loads the models of one stepping only.

@@ -7,6 +7,31 @@ macros and an AHB-Lite configuration port at 400 MHz. Ports and registers are
 specified in :doc:`interface`, the design in :doc:`specification`, and the
 views and their use in the chip in :doc:`integration`.
 
+After release 1.2
+-----------------
+
+Three faults found after release 1.2 are mended on the main line, which is
+laid out again and signed off in both steppings by run 19's recorded
+sign-off runs. It has had no release run and carries no tag.
+
+- Merge: at three lanes the merge's rank was two bits wide, so it never
+  popped a grant FIFO and a grant left at every edge. The rank is at least
+  three bits wide; the four-lane netlist does not change with it. ``make
+  lanes3`` builds the bench at three lanes and runs six of its tests.
+- Register bridge: a core reset just after the core performed a read could
+  end the read OKAY with the register's reset value, since the core went on
+  performing the access during the reset and reloaded the read data while
+  the front end could still take it. The access now waits for the core
+  reset as the core clock registers it. The bridge's hold rule is stated
+  for what the front end samples, and ``make check_bridge_reset_read``
+  sweeps a core reset across a read.
+- Register files at SS and FF: the constraints time the macro's typical
+  view at the kit's own scaling, its read 1.45 times slower late and 0.73
+  times faster early and its input checks 1.45 times longer, at every
+  corner, where they had 1.10 and 0.90 on its delays alone. ``make
+  macro_slack`` reports the paths launched and captured at the macros at
+  SS and FF.
+
 Release 1.2
 -----------
 
@@ -123,6 +148,13 @@ Open
 - The least SRAM clock offset over the macros is 34.6 ps at FF (run 17),
   against 40.1 ps in 1.1.
 - The items that 1.1 lists below and that the README still lists.
+- Found after the release and mended on the main line (section After
+  release 1.2): a core reset just after the core performed a register read
+  can end the read OKAY with the register's reset value; the SS and FF
+  figures of paths through the register files lean optimistic, since the
+  macro's read is timed at 1.10 times its typical delay where the kit's
+  scaling gives about 1.45 at SS (about 78 ps on a read); and a build at
+  three lanes repeats every grant.
 
 Release 1.1
 -----------

@@ -882,3 +882,10 @@ macro wrapper gains a clock gate on each clock pin (``rca_clock_gate``), and
 the lane and wheel form the gate enables (Register-file clock gates). The
 function, the pipeline and the grant trace are unchanged, and stepping B's
 patch applies to the new sources as before.
+
+After release 1.2 the RTL changes for two failing tests. The merge's rank is
+at least three bits wide (commit 05556f0; ``make lanes3`` failed on repeated
+grants at three lanes), and the bridge's access waits for the core reset as
+the core clock registers it (commits 89305be and 022d004; ``make
+check_bridge_reset_read`` failed on reads that ended OKAY with a reset
+value). Stepping B's patch applies to the new sources as before.
