@@ -47,3 +47,7 @@ run,commit,lanes,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18a,aa2acb1,4,signoff,55.0,0,8.8,,0,,"make release in a fresh clone with no specification lock beside it: stepping A SIGNOFF PASS under the release bars, 28 checks, lock not applicable; stopped as stepping B's run started, and run again beside the lock"
 18b,aa2acb1,4,signoff,55.0,0,8.8,6 tracks,0,22883,"release 1.2, make release in a fresh clone: stepping A SIGNOFF PASS under the release bars, 29 checks with lock, 118.54 mW, drop 0.83%; 23 own checks and stepping B steps pass; final netlist and DEF byte for byte run 17's"
 18c,aa2acb1,4,signoff,55.0,0,8.7,,0,,"release 1.2: stepping B SIGNOFF PASS under the release bars, 30 checks (frozen 6 of 6, goals 5 of 5, 0 cells added or resized, 669 nets rerouted); make release exited 0 after 201 min"
+19a,d6d31d2,4,signoff,69.5,0,8.7,,0,,"merge and bridge mends, register files at SS and FF scaling; sign-off slack and electrical alone; stepping B's equivalence did not end in 16 min with the bridge's read data off its clock gate, and stepping A's recorded run was stopped"
+19b,022d004,4,signoff,49.4,0,8.5,3 tracks,0,22974,"bridge access from a registered core reset; slack and electrical alone; stepping A's recorded run stopped at 90 min on the shift mode's unconstrained endpoint u_bridge_core.running/D"
+19c,ebc3989,4,signoff,49.4,0,8.5,3 tracks,0,22974,"stepping A signoff run --record on 19b's layout byte for byte: SIGNOFF PASS, 28 checks, 118.89 mW, drop 0.94%; 26 own checks and stepping B steps pass; CI 14 of 14"
+19d,ebc3989,4,signoff,20.1,0,8.5,,0,,"stepping B signoff run --record on 19c: SIGNOFF PASS, 29 checks (frozen 6 of 6, goals 5 of 5, 0 cells added or resized, 669 nets rerouted); worst setup on the crossing bound into read_data[8] through the read-back spares"

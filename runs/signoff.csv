@@ -17,16 +17,16 @@ ragusa_rca,wire_length_um,801985
 ragusa_rca-b,bench_cycles,25051
 ragusa_rca-b,bench_grants_per_us,3563
 ragusa_rca-b,bench_ignored_raises,7635
-ragusa_rca-b,cell_area_um2,13689.1
+ragusa_rca-b,cell_area_um2,13780.2
 ragusa_rca-b,core_area_um2,35292.9
 ragusa_rca-b,die_area_um2,36158.4
-ragusa_rca-b,excepted_endpoints,3834
-ragusa_rca-b,exceptions,10
-ragusa_rca-b,hold_slack_ns,0.008749
+ragusa_rca-b,excepted_endpoints,3836
+ragusa_rca-b,exceptions,12
+ragusa_rca-b,hold_slack_ns,0.008473
 ragusa_rca-b,max_delays_ns,10.8928
 ragusa_rca-b,period_ns,0.8928
-ragusa_rca-b,power_mw,118.544
-ragusa_rca-b,setup_slack_ns,0.055031
-ragusa_rca-b,synth_cells,88805
-ragusa_rca-b,timed_endpoints,69056
-ragusa_rca-b,wire_length_um,782103
+ragusa_rca-b,power_mw,118.894
+ragusa_rca-b,setup_slack_ns,0.020139
+ragusa_rca-b,synth_cells,88757
+ragusa_rca-b,timed_endpoints,69060
+ragusa_rca-b,wire_length_um,803786
